@@ -38,7 +38,7 @@ undefined (the block still never hangs).
 quantity                           legal range
 =================================  ==========================================
 FRAME_WIDTH                        16 to 2047
-FRAME_HEIGHT                       8 to 2047
+FRAME_HEIGHT                       8 to 2045
 STRIPE_WIDTH                       16 to 384
 STRIPE_OVERLAP                     0 to 15, less than STRIPE_WIDTH - 8
 width of every stripe ``w``        at least 16
@@ -309,6 +309,11 @@ While HOLD is 1 the input stage, once it waits for a TUSER, keeps
 held. STATUS.IDLE is 1 while the input stage waits for a TUSER and the output
 side has sent every pixel of the frames it received.
 
+The grid SRAMs are not initialised. Before a frame, software writes every
+point of every grid cell that the frame touches. The grid staging register is
+one register shared by the three planes; a core reset clears it and an APB reset
+keeps it.
+
 A map is loaded under HOLD: set HOLD, wait for IDLE, write the grid points,
 clear HOLD. A grid write without HOLD is carried out in a cycle in which the
 coordinate generator does not read that plane's grid SRAM. The frame in
@@ -335,6 +340,18 @@ no TLAST on the stripe's last column         row kept, stripe closed after
                                              it, pixels dropped until TUSER,
                                              ERROR set
 ===========================================  ===============================
+
+Every pixel dropped while the input stage waits for a TUSER sets ERROR, which
+includes the rest of a frame broken by a TLAST error. A pixel with TUSER always
+starts a new frame, and its TLAST is checked as that of the new frame's first
+pixel. A stripe closed by a TLAST error keeps the rows it has, and its frame
+counts as broken even if that was its last row. A missing TLAST on the frame's
+last pixel only sets ERROR.
+
+A TUSER is accepted only while a configuration queue entry is free, that is
+while the output side has finished every frame but the one in progress. Frames
+that output nothing (a stripe 0 closed with no complete row) can otherwise
+start faster than the output side ends them.
 
 A stripe closed after ``R`` rows is output with ``R`` rows, clamped at row ``R -
 1``, and its rows are released at its end. The later stripes of a broken frame
@@ -373,6 +390,10 @@ falls, and a grid word survives a core reset except for a write still waiting in
 the bridge. The held address and data registers of the bridge, and the read
 data held in the core, have no reset, so an APB reset cannot change them while
 the core samples them.
+
+After ``rst_n`` rises, an APB access can still end with PSLVERR for up to 4
+cycles of ``clk`` plus 4 cycles of ``apb_pclk``, the time the bridge takes to
+see the core leave reset.
 
 Each reset must be held for at least 4 cycles of ``apb_pclk`` and 4 cycles of
 ``clk`` (110 ns with both clocks at their nominal periods). That covers the

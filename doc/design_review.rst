@@ -1,0 +1,166 @@
+COLYTON-LDC design review
+=========================
+
+The plan of COLYTON-LDC was reviewed twice against its requirements before
+design work, by working concrete cases through it. Every finding below changed
+the plan or the specification. The last column names the bench run, model or
+layout run that shows the fix. A run named there that does not exist yet says
+so.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One configuration snapshot served both ends of the block. With back-to-back
+       frames and a change of k1 or STRIPE_WIDTH, frame N+1's TUSER arrives while
+       about 280 output pixels of frame N are still owed, so a snapshot at the
+       input gives them the new coefficients, and one at the output packs
+       frame N+1's first rows with the old geometry.
+     - medium
+     - COMMIT and a two-entry configuration queue taken at the input TUSER. The
+       input side and the output side each take the frame's entry at their own
+       frame start.
+     - bench run ``frames``
+   * - 2
+     - An output FIFO sized to the pixels in flight (10 entries) against a credit
+       round trip of about 13 cycles caps the rate at 10/13 = 0.77, below the
+       required 0.8.
+     - high
+     - The FIFO is sized to the credit round trip, 16 entries.
+     - bench runs ``workload`` (sustained_throughput) and ``handshake``
+   * - 3
+     - A latency goal on a bench figure could not be measured, because the
+       bench cannot see the window address register.
+     - high
+     - No latency figure. The stages after the window never stall, and an RTL
+       assertion in the top checks the constant latency of 10 cycles (limit 12).
+     - assertion in ``colyton_ldc``, active in every bench run, and the mutants
+       run
+   * - 4
+     - A short or malformed frame hung the block until reset. With FRAME_HEIGHT
+       1200 and a TUSER after row 999 of stripe 2, output row 994 waits for input
+       row 1000, and the new frame's first row needs the slot of row 996.
+     - high
+     - After a core reset or an error the input stage drops pixels until TUSER.
+       An early TUSER or a wrong row length closes the stripe at the last
+       complete row, a short row is padded, the cache control clamps and releases
+       there, and ERROR is set.
+     - bench runs ``malformed`` and ``reset_core``, message model with a stripe
+       closed early
+   * - 5
+     - Frame starts depended on the APB domain, and each reset alone broke the
+       crossing. With apb_presetn held, a snapshot request at TUSER is never
+       answered. An APB reset between acknowledge and load corrupted copied data.
+       After rst_n alone an access could wait for the whole reset.
+     - high
+     - The registers live in the core domain behind a bridge that holds each
+       access and passes it by request and acknowledge. Nothing at a frame start
+       waits for the APB domain. An access in flight at a core reset ends with
+       PSLVERR within a stated bound. Each reset lasts at least 4 cycles of each
+       clock.
+     - bench runs ``reset_core``, ``reset_apb``, ``reset_both`` and ``crossing``
+   * - 6
+     - Grid words were written in place during a frame. A map of 1326 accesses
+       takes longer than the gap between frames, and stripes 0 and 1 share grid
+       columns, so one stripe can use an old point and the next a new one.
+     - medium
+     - CTRL.HOLD holds the next TUSER. Software waits for STATUS.IDLE, loads the
+       map and clears HOLD. A grid write without HOLD is carried out, and the
+       specification states that the frame in progress can mix points.
+     - bench run ``mapload``
+   * - 7
+     - An asynchronous core reset could corrupt a grid word. Control registers
+       clearing 0.3 ns after a write's clock edge move MEN, WEN and ADDR inside
+       the macro's hold window, which static timing does not check for a reset.
+     - medium
+     - The registers that drive SRAM pins take a reset that asserts on a clock
+       edge.
+     - bench run ``reset_core`` (grid read back after rst_n alone), crossings
+       and timing in the whole sign-off run (not run yet)
+   * - 8
+     - The outline was sized from the synthesized estimate. Tree, scan and repair
+       add 15 to 20 percent, which puts the second revision at 73.9 percent
+       against its limit of 66, and the slots between macro backs were counted
+       as free.
+     - high
+     - The trial die comes from the first synthesis's area plus 18 percent at 58
+       percent. The outline is fixed at RTL freeze from the routed area. Slots
+       between macro backs are abutted or blocked, and utilization has its own
+       definition and check.
+     - floorplan check on the placed design; outline at RTL freeze (not reached)
+   * - 9
+     - The side columns held over a quarter of the free core but few cells, so
+       the bank channels reached 74 to 79 percent density in the base outline.
+     - high
+     - The coordinate generator's arithmetic, the coordinate FIFOs and the gather
+       units' address generation, write buffers and conflict logic go into the
+       west column at each slice's height. Region contents follow the first
+       synthesis.
+     - first placement, density by region (runs/)
+   * - 10
+     - Hold into the SRAM inputs failed by about 0.7 ns at the slow corner on
+       about 1,500 pins, because the macros' input hold times are near 1 ns.
+     - medium
+     - Every SRAM clock pin is clocked about 0.8 ns early on its own branch, and
+       the byte masks are tied high.
+     - hold at both corners after the clock tree (not reached yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - Cache control switched to frame N+1's height at its TUSER while frame N's
+       last rows were still being output. With 600 rows followed by 1200, output
+       row 594 waits for input row 600 that never comes, while row 2 of the new
+       frame needs a slot still held, and the stream stops.
+     - high
+     - The arrival logic takes the input-side queue entry. Row start, clamp and
+       release keep the output-side entry until that frame's last output row.
+     - bench run ``frames`` (height 30, then 20, then 30) and the message model
+   * - 12
+     - An APB reset during a write could clear held address and data bits at
+       different times while the synchronized request was still high, so the
+       core wrote a partly cleared value to a partly cleared address.
+     - high
+     - The bridge's held address and data, and the read data held in the core,
+       have no reset. Only the request control is reset.
+     - bench runs ``reset_apb`` and ``crossing``
+   * - 13
+     - The core registers that feed the SRAM pin registers were cleared
+       asynchronously, so a grid write waiting there could reach the pins with a
+       mixed address before the clocked reset arrived.
+     - high
+     - Every register that feeds an SRAM pin register takes the clock-edge
+       reset too, so its paths are timed.
+     - bench run ``reset_core`` (grid read back), crossing structure in the whole
+       sign-off run (not run yet)
+   * - 14
+     - CTRL.HOLD belonged to the committed set, which takes effect only at a
+       TUSER, so clearing HOLD needed the TUSER that HOLD was blocking.
+     - high
+     - HOLD lies outside the committed set and acts as soon as it is written.
+     - bench run ``mapload``
+   * - 15
+     - The line cache's rule dropped pixels until TUSER after either reset,
+       while the register section let the stream run on through an APB reset.
+     - medium
+     - Only a core reset makes the input stage drop pixels until TUSER.
+     - bench run ``reset_apb`` (every output pixel unchanged)
