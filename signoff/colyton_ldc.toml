@@ -1,0 +1,25 @@
+include = "signoff/colyton_ldc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/colyton_ldc.v"
+def = "build/flow/results/ihp-sg13g2/colyton_ldc/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/colyton_ldc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[power]
+workload = "test=workload"
