@@ -223,10 +223,18 @@ applies two rules.
 
 Input row ``n`` may be written only when row ``n - 12`` has been released. In a
 steady stripe the cache therefore holds rows ``y - 4`` to ``y + 7``, and input
-and output each advance one row at a time. Every word is in its bank within 8
-cycles of the acceptance of its last pixel, and every stripe is at least 16
-columns wide, so the rows that an output row reads are complete in the cache
-when it starts.
+and output each advance one row at a time. Every word is in its bank within 11
+cycles of the acceptance of its last pixel (six cycles of waiting in the write
+buffer, the pixel and word registers, and the second word at a row's end). The
+first output row that reads an input row starts at least ``w + 2`` cycles after
+that row has arrived, and every stripe is at least 16 columns wide, so the rows
+that an output row reads are complete in the cache when it starts.
+
+A row's taps are mapped once input row ``y + 6`` has arrived or the stripe is
+closed, because the clamp at ``R - 1`` is final only then. The window issues
+the row's first pixel once row ``min(y + 6, R - 1)`` has arrived, and a row is
+counted as released in the cycle in which its last pixel enters the window
+address register.
 
 Write buffer, held words and the stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,17 +349,19 @@ no TLAST on the stripe's last column         row kept, stripe closed after
                                              ERROR set
 ===========================================  ===============================
 
-Every pixel dropped while the input stage waits for a TUSER sets ERROR, which
-includes the rest of a frame broken by a TLAST error. A pixel with TUSER always
+A pixel dropped while the input stage waits for the TUSER of the next frame,
+after a frame that ended normally, sets ERROR. The pixels dropped after a frame
+broken by a TLAST error do not set it again. A pixel with TUSER always
 starts a new frame, and its TLAST is checked as that of the new frame's first
 pixel. A stripe closed by a TLAST error keeps the rows it has, and its frame
 counts as broken even if that was its last row. A missing TLAST on the frame's
 last pixel only sets ERROR.
 
-A TUSER is accepted only while a configuration queue entry is free, that is
-while the output side has finished every frame but the one in progress. Frames
-that output nothing (a stripe 0 closed with no complete row) can otherwise
-start faster than the output side ends them.
+The input stage starts a frame only once the output side has started every
+earlier frame, so the two-entry configuration queue never overflows. A TUSER
+pixel that comes earlier is held with ``s_axis_tready`` low. Frames that output
+nothing (a stripe 0 closed with no complete row) could otherwise start faster
+than the output side ends them.
 
 A stripe closed after ``R`` rows is output with ``R`` rows, clamped at row ``R -
 1``, and its rows are released at its end. The later stripes of a broken frame
@@ -417,6 +427,14 @@ Models
 ``make model`` runs two Murphi models with rumur: one of the slot messages and
 one of the gather pipeline cycle by cycle. Their sizes, what they check and what
 they leave out are given in ``model/murphi``.
+
+Size
+----
+
+The planned size is 106,000 cells (without buffers and tie cells) at TAPS = 4,
+from the first synthesis. TAPS = 3 gives about 92,000 and TAPS = 2 about
+70,000. Of the 1.70 mm2 of logic, the coordinate generator takes 0.63 mm2 and
+the three filters 0.50 mm2.
 
 Units and their boundaries
 --------------------------

@@ -452,6 +452,7 @@ class Ldc:
             self._close_stripe()
             self.frame = None
             self.error = True
+            self.quiet = True
             return
 
         if len(frame.rows) == frame.config.frame_height:
