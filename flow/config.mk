@@ -1,0 +1,58 @@
+LDC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+LDC_FLOW = $(LDC_ROOT)/flow
+
+export DESIGN_NAME = colyton_ldc
+export DESIGN_NICKNAME = colyton_ldc
+export PLATFORM = ihp-sg13g2
+
+export SDC_FILE ?= $(LDC_ROOT)/constraints/func.sdc
+
+# macros and corners
+LDC_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(LDC_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(LDC_SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(LDC_SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(LDC_SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(LDC_SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+# The die follows the synthesized cell area, grown by the tree, scan and repair,
+# at the target utilization of the free core. LDC_SYNTH_AREA_UM2 overrides the
+# netlist's own area, and LDC_REVISION = 2 cuts the south strip.
+export CORE_MARGIN = 30
+export LDC_SYNTH_AREA_UM2 ?=
+export LDC_AREA_GROWTH = 1.18
+export LDC_UTILIZATION = 0.58
+export LDC_DIE_ASPECT = 1.6
+export LDC_REVISION ?= 1
+export LDC_SOUTH_STRIP = 0.06
+export LDC_EAST_COLUMN = 100
+export LDC_MACRO_HALO = 10
+export LDC_MOUTH_WIDTH = 20
+export LDC_PIN_REACH = 20
+export LDC_CHANNEL_WEIGHTS = area
+export PRE_FLOORPLAN_TCL = $(LDC_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LDC_FLOW)/post_floorplan.tcl
+export IO_CONSTRAINTS = $(LDC_FLOW)/pins.tcl
+export MAKE_TRACKS = $(LDC_FLOW)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(LDC_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(LDC_FLOW)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(LDC_FLOW)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(LDC_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LDC_FLOW)/post_detail_place.tcl
+
+# tree and routing
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

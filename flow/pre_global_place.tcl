@@ -1,0 +1,4 @@
+source [file join [file dirname [info script]] regions.tcl]
+
+regions_place_pin_registers
+regions_create
