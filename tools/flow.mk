@@ -1,0 +1,81 @@
+PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_NETLIST ?= $(PNR_ROOT)/build/synth/colyton_ldc.v
+PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
+PNR_WORK ?= $(PNR_ROOT)/build/pnr
+PNR_VARIANT ?= base
+
+PNR_STAGE_DIR = ihp-sg13g2/colyton_ldc/$(PNR_VARIANT)
+PNR_RESULTS = $(PNR_WORK)/results/$(PNR_STAGE_DIR)
+PNR_REPORTS = $(PNR_WORK)/reports/$(PNR_STAGE_DIR)
+PNR_LOGS = $(PNR_WORK)/logs/$(PNR_STAGE_DIR)
+PNR_OBJECTS = $(PNR_WORK)/objects/$(PNR_STAGE_DIR)
+PNR_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The netlist enters as the flow's synthesis result. Make may not rebuild that
+# file from the RTL sources (-o), so a new netlist clears the variant instead.
+PNR_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_WORK) FLOW_VARIANT=$(PNR_VARIANT) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4 SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
+  SDC_FILE=$(PNR_SDC) -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+.PHONY: pnr-floorplan pnr-place pnr-def pnr-image pnr-congestion pnr-check pnr-times pnr-view pnr-clean
+
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC)
+	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(PNR_OBJECTS)
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_NETLIST) $@
+	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+
+pnr-floorplan: $(PNR_RESULTS)/1_2_yosys.v
+	$(PNR_MAKE) floorplan
+
+pnr-place: $(PNR_RESULTS)/1_2_yosys.v
+	$(PNR_MAKE) place
+
+# OpenROAD can't read laypnr's database, so the placed design goes on as DEF.
+pnr-def:
+	$(PNR_MAKE) 3_place.odb.def
+
+# The pictures are drawn without a window: display controls go with each save_image.
+PNR_HIDE = -display_option {Nets/* false} -display_option {{Shape Types/Routing/*} false}
+
+pnr-image: pnr-def
+	printf '%s\n' \
+	  'read_lef $(PNR_PLATFORM)/lef/sg13g2_tech.lef' \
+	  'read_lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef' \
+	  'read_lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef' \
+	  'read_lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef' \
+	  'read_def $(PNR_RESULTS)/3_place.odb.def' \
+	  'save_image -width 1600 $(PNR_HIDE) $(PNR_WORK)/3_place.png' \
+	  'save_image -width 1600 -display_option {Nets/* true} $(PNR_WORK)/3_place_grid.png' \
+	  > $(PNR_OBJECTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PNR_OBJECTS)/picture.tcl
+
+# Congestion of the placed design: a global route in a session of its own, which
+# writes no database, with the layer adjustments meant for the routing stage.
+pnr-congestion:
+	printf '%s\n' \
+	  'read_db $(PNR_RESULTS)/3_place.odb' \
+	  'set_routing_layers -signal Metal2-Metal5' \
+	  'set_global_routing_layer_adjustment Metal2 0.65' \
+	  'set_global_routing_layer_adjustment Metal3 0.5' \
+	  'set_global_routing_layer_adjustment Metal4-Metal5 0.15' \
+	  'global_route -verbose -allow_congestion -congestion_report_file $(PNR_REPORTS)/3_congestion.rpt' \
+	  > $(PNR_OBJECTS)/congestion.tcl
+	$(PNR_EXE) -no_init -threads 4 -exit $(PNR_OBJECTS)/congestion.tcl > $(PNR_LOGS)/3_congestion.log 2>&1
+	grep -A10 'Final congestion report' $(PNR_LOGS)/3_congestion.log
+
+pnr-check: pnr-def
+	python3 $(PNR_ROOT)/scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.odb.def \
+	  --plan $(PNR_REPORTS)/floorplan.json --config $(PNR_ROOT)/flow/config.mk \
+	  --platform $(PNR_PLATFORM)
+
+pnr-times:
+	$(PNR_MAKE) elapsed
+
+pnr-view: pnr-image pnr-check pnr-times
+
+pnr-clean:
+	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(PNR_OBJECTS)
