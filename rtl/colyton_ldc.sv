@@ -33,15 +33,20 @@ module colyton_ldc #(
 
   // resets
   logic core_rst_n;
-  logic core_rst_edge_n;
+  logic [16:0] unit_rst_n;
+  logic [16:0] unit_rst_edge_n;
   logic apb_rst_n;
 
-  ldc_reset_sync u_reset_sync (
+  ldc_reset_sync #(
+    .COPIES(17)
+  ) u_reset_sync (
     .clk(clk),
     .rst_in_n(rst_n),
     .scan_mode(scan_mode),
     .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n)
+    .rst_edge_n(),
+    .copy_rst_n(unit_rst_n),
+    .copy_rst_edge_n(unit_rst_edge_n)
   );
 
   ldc_reset_sync u_apb_reset_sync (
@@ -49,7 +54,9 @@ module colyton_ldc #(
     .rst_in_n(apb_presetn),
     .scan_mode(scan_mode),
     .rst_n(apb_rst_n),
-    .rst_edge_n()
+    .rst_edge_n(),
+    .copy_rst_n(),
+    .copy_rst_edge_n()
   );
 
   // register access
@@ -100,8 +107,8 @@ module colyton_ldc #(
 
   ldc_regs u_regs (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n),
+    .rst_n(unit_rst_n[0]),
+    .rst_edge_n(unit_rst_edge_n[0]),
     .req(req),
     .req_addr(req_addr),
     .req_write(req_write),
@@ -143,7 +150,7 @@ module colyton_ldc #(
 
   ldc_axis_in u_axis_in (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[1]),
     .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
@@ -180,8 +187,8 @@ module colyton_ldc #(
     .PLANE(0)
   ) u_writer_r (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n),
+    .rst_n(unit_rst_n[2]),
+    .rst_edge_n(unit_rst_edge_n[2]),
     .scan_en(scan_en),
     .pixel_valid(pixel_valid),
     .pixel_data(pixel_data),
@@ -198,8 +205,8 @@ module colyton_ldc #(
     .PLANE(1)
   ) u_writer_g (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n),
+    .rst_n(unit_rst_n[3]),
+    .rst_edge_n(unit_rst_edge_n[3]),
     .scan_en(scan_en),
     .pixel_valid(pixel_valid),
     .pixel_data(pixel_data),
@@ -216,8 +223,8 @@ module colyton_ldc #(
     .PLANE(2)
   ) u_writer_b (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n),
+    .rst_n(unit_rst_n[4]),
+    .rst_edge_n(unit_rst_edge_n[4]),
     .scan_en(scan_en),
     .pixel_valid(pixel_valid),
     .pixel_data(pixel_data),
@@ -250,8 +257,8 @@ module colyton_ldc #(
   // The three gathers run in lockstep, so plane R's gather answers for all of them.
   ldc_cache_ctrl u_cache_ctrl (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n),
+    .rst_n(unit_rst_n[5]),
+    .rst_edge_n(unit_rst_edge_n[5]),
     .cfg_out(cfg_out),
     .out_frame_avail(out_frame_avail),
     .out_frame_start(out_frame_start),
@@ -293,8 +300,8 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_coord (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n),
+    .rst_n(unit_rst_n[6]),
+    .rst_edge_n(unit_rst_edge_n[6]),
     .scan_en(scan_en),
     .cfg(cfg_out),
     .frame_start(out_frame_start),
@@ -332,8 +339,8 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_gather_r (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n),
+    .rst_n(unit_rst_n[7]),
+    .rst_edge_n(unit_rst_edge_n[7]),
     .scan_en(scan_en),
     .coord_valid(coord_valid[0]),
     .coord_data(coord_data[0]),
@@ -377,8 +384,8 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_gather_g (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n),
+    .rst_n(unit_rst_n[8]),
+    .rst_edge_n(unit_rst_edge_n[8]),
     .scan_en(scan_en),
     .coord_valid(coord_valid[1]),
     .coord_data(coord_data[1]),
@@ -422,8 +429,8 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_gather_b (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .rst_edge_n(core_rst_edge_n),
+    .rst_n(unit_rst_n[9]),
+    .rst_edge_n(unit_rst_edge_n[9]),
     .scan_en(scan_en),
     .coord_valid(coord_valid[2]),
     .coord_data(coord_data[2]),
@@ -656,7 +663,7 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_tap_r (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[10]),
     .scan_en(scan_en),
     .bank_dout(bank_dout[0]),
     .window_valid(window_valid[0]),
@@ -681,7 +688,7 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_tap_g (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[11]),
     .scan_en(scan_en),
     .bank_dout(bank_dout[1]),
     .window_valid(window_valid[1]),
@@ -706,7 +713,7 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_tap_b (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[12]),
     .scan_en(scan_en),
     .bank_dout(bank_dout[2]),
     .window_valid(window_valid[2]),
@@ -736,7 +743,7 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_filter_r (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[13]),
     .scan_en(scan_en),
     .tap_valid(tap_valid[0]),
     .tap_taps(tap_taps[0]),
@@ -755,7 +762,7 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_filter_g (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[14]),
     .scan_en(scan_en),
     .tap_valid(tap_valid[1]),
     .tap_taps(tap_taps[1]),
@@ -774,7 +781,7 @@ module colyton_ldc #(
     .TAPS(TAPS)
   ) u_filter_b (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[15]),
     .scan_en(scan_en),
     .tap_valid(tap_valid[2]),
     .tap_taps(tap_taps[2]),
@@ -794,7 +801,7 @@ module colyton_ldc #(
 
   ldc_axis_out u_axis_out (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[16]),
     .scan_en(scan_en),
     .plane_valid(plane_valid),
     .plane_pixel(plane_pixel),
