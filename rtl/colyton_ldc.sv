@@ -652,8 +652,8 @@ module colyton_ldc #(
   // tap selection
   logic [2:0] tap_valid;
   logic [2:0][3:0][3:0][9:0] tap_taps;
-  logic [2:0][5:0] tap_frac_x;
-  logic [2:0][5:0] tap_frac_y;
+  logic [2:0][3:0][11:0] tap_weight_x;
+  logic [2:0][3:0][11:0] tap_weight_y;
   logic [2:0][15:0] tap_gain;
   logic [2:0] tap_first;
   logic [2:0] tap_last;
@@ -676,8 +676,8 @@ module colyton_ldc #(
     .window_last(window_last[0]),
     .tap_valid(tap_valid[0]),
     .tap_taps(tap_taps[0]),
-    .tap_frac_x(tap_frac_x[0]),
-    .tap_frac_y(tap_frac_y[0]),
+    .tap_weight_x(tap_weight_x[0]),
+    .tap_weight_y(tap_weight_y[0]),
     .tap_gain(tap_gain[0]),
     .tap_first(tap_first[0]),
     .tap_last(tap_last[0])
@@ -701,8 +701,8 @@ module colyton_ldc #(
     .window_last(window_last[1]),
     .tap_valid(tap_valid[1]),
     .tap_taps(tap_taps[1]),
-    .tap_frac_x(tap_frac_x[1]),
-    .tap_frac_y(tap_frac_y[1]),
+    .tap_weight_x(tap_weight_x[1]),
+    .tap_weight_y(tap_weight_y[1]),
     .tap_gain(tap_gain[1]),
     .tap_first(tap_first[1]),
     .tap_last(tap_last[1])
@@ -726,8 +726,8 @@ module colyton_ldc #(
     .window_last(window_last[2]),
     .tap_valid(tap_valid[2]),
     .tap_taps(tap_taps[2]),
-    .tap_frac_x(tap_frac_x[2]),
-    .tap_frac_y(tap_frac_y[2]),
+    .tap_weight_x(tap_weight_x[2]),
+    .tap_weight_y(tap_weight_y[2]),
     .tap_gain(tap_gain[2]),
     .tap_first(tap_first[2]),
     .tap_last(tap_last[2])
@@ -747,8 +747,8 @@ module colyton_ldc #(
     .scan_en(scan_en),
     .tap_valid(tap_valid[0]),
     .tap_taps(tap_taps[0]),
-    .tap_frac_x(tap_frac_x[0]),
-    .tap_frac_y(tap_frac_y[0]),
+    .tap_weight_x(tap_weight_x[0]),
+    .tap_weight_y(tap_weight_y[0]),
     .tap_gain(tap_gain[0]),
     .tap_first(tap_first[0]),
     .tap_last(tap_last[0]),
@@ -766,8 +766,8 @@ module colyton_ldc #(
     .scan_en(scan_en),
     .tap_valid(tap_valid[1]),
     .tap_taps(tap_taps[1]),
-    .tap_frac_x(tap_frac_x[1]),
-    .tap_frac_y(tap_frac_y[1]),
+    .tap_weight_x(tap_weight_x[1]),
+    .tap_weight_y(tap_weight_y[1]),
     .tap_gain(tap_gain[1]),
     .tap_first(tap_first[1]),
     .tap_last(tap_last[1]),
@@ -785,8 +785,8 @@ module colyton_ldc #(
     .scan_en(scan_en),
     .tap_valid(tap_valid[2]),
     .tap_taps(tap_taps[2]),
-    .tap_frac_x(tap_frac_x[2]),
-    .tap_frac_y(tap_frac_y[2]),
+    .tap_weight_x(tap_weight_x[2]),
+    .tap_weight_y(tap_weight_y[2]),
     .tap_gain(tap_gain[2]),
     .tap_first(tap_first[2]),
     .tap_last(tap_last[2]),

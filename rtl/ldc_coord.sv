@@ -461,19 +461,19 @@ module ldc_coord #(
   logic [22:0] radius_square;
   logic [17:0] rho_next;
   logic [8:0] weight_x;
-  logic [4:1][17:0] token_rho;
+  logic [3:1][17:0] token_rho;
   logic [17:0] token_rho_square;
   logic [35:0] rho_product;
-  logic [6:1][11:0] token_dx;
-  logic [6:1][11:0] token_dy;
-  logic [6:1][8:0] token_weight_x;
-  logic [8:1][8:0] token_column;
-  logic [8:1][10:0] token_row;
+  logic [5:1][11:0] token_dx;
+  logic [5:1][11:0] token_dy;
+  logic [5:1][8:0] token_weight_x;
+  logic [7:1][8:0] token_column;
+  logic [7:1][10:0] token_row;
 
   assign radius_square = {1'b0, dx_square} + {1'b0, dy_square};
   assign rho_next = radius_square[22] ? 18'h3ffff : radius_square[21:4];
   assign weight_x = column_scale[16] ? 9'd256 : {1'b0, column_scale[15:8]};
-  assign rho_product = token_rho[3] * token_rho[3];
+  assign rho_product = token_rho[2] * token_rho[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,17 +485,18 @@ module ldc_coord #(
       token_column <= '0;
       token_row <= '0;
     end else begin
-      token_rho <= {token_rho[3:1], rho_next};
+      token_rho <= {token_rho[2:1], rho_next};
       token_rho_square <= rho_product[35:18];
-      token_dx <= {token_dx[5:1], dx};
-      token_dy <= {token_dy[5:1], dy};
-      token_weight_x <= {token_weight_x[5:1], weight_x};
-      token_column <= {token_column[7:1], column};
-      token_row <= {token_row[7:1], row};
+      token_dx <= {token_dx[4:1], dx};
+      token_dy <= {token_dy[4:1], dy};
+      token_weight_x <= {token_weight_x[4:1], weight_x};
+      token_column <= {token_column[6:1], column};
+      token_row <= {token_row[6:1], row};
     end
   end
 
   // planes
+  // Each plane registers these operands once more, so the taps are one stage short.
   ldc_pkg::coord_t [PLANES-1:0] plane_coord;
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane
@@ -507,13 +508,13 @@ module ldc_coord #(
       .top_load(tag_valid[3] && !tag_bottom[3]),
       .column_shift(column_valid[3]),
       .weight_y(column_weight),
-      .weight_x(token_weight_x[6]),
-      .rho(token_rho[4]),
+      .weight_x(token_weight_x[5]),
+      .rho(token_rho[3]),
       .rho_square(token_rho_square),
-      .dx(token_dx[6]),
-      .dy(token_dy[6]),
-      .column(token_column[8]),
-      .row(token_row[8]),
+      .dx(token_dx[5]),
+      .dy(token_dy[5]),
+      .column(token_column[7]),
+      .row(token_row[7]),
       .k1(cfg.k1[plane]),
       .k2(cfg.k2[plane]),
       .coord(plane_coord[plane])
@@ -521,11 +522,24 @@ module ldc_coord #(
   end
 
   // credits and fifo pointers
+  // The fifo shows its oldest entry in a head register, and a push into an empty
+  // store while the head is free goes straight to the head.
   logic push;
   logic pop;
+  logic head_valid;
+  logic head_load;
+  logic store_empty;
+  logic bypass;
+  logic store_write;
+  logic store_read;
 
   assign push = token_valid[8];
-  assign pop = coord_pop[0] && fifo_count != 5'd0;
+  assign pop = coord_pop[0] && head_valid;
+  assign head_load = !head_valid || pop;
+  assign store_empty = fifo_count == 5'd0;
+  assign bypass = head_load && store_empty && push;
+  assign store_write = push && !bypass;
+  assign store_read = head_load && !store_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_edge_n) begin
@@ -534,18 +548,23 @@ module ldc_coord #(
       write_pointer <= '0;
       read_pointer <= '0;
       fifo_count <= '0;
+      head_valid <= 1'b0;
     end else if (frame_flush) begin
       token_valid <= '0;
       credits_used <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       fifo_count <= '0;
+      head_valid <= 1'b0;
     end else begin
       token_valid <= {token_valid[7:1], emit};
       credits_used <= credits_used + {4'd0, emit} - {4'd0, pop};
-      write_pointer <= write_pointer + {3'd0, push};
-      read_pointer <= read_pointer + {3'd0, pop};
-      fifo_count <= fifo_count + {4'd0, push} - {4'd0, pop};
+      write_pointer <= write_pointer + {3'd0, store_write};
+      read_pointer <= read_pointer + {3'd0, store_read};
+      fifo_count <= fifo_count + {4'd0, store_write} - {4'd0, store_read};
+      if (head_load) begin
+        head_valid <= push || !store_empty;
+      end
     end
   end
 
@@ -558,7 +577,7 @@ module ldc_coord #(
 
     ldc_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(push && write_pointer == 4'(entry)),
+      .enable(store_write && write_pointer == 4'(entry)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -574,8 +593,27 @@ module ldc_coord #(
     assign fifo_entry[entry] = stored;
   end
 
-  assign coord_valid = {PLANES{fifo_count != 5'd0}};
-  assign coord_data = fifo_entry[read_pointer];
+  // head register
+  logic head_clk;
+  ldc_pkg::coord_t [PLANES-1:0] head;
+
+  ldc_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load && (push || !store_empty)),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= store_empty ? plane_coord : fifo_entry[read_pointer];
+    end
+  end
+
+  assign coord_valid = {PLANES{head_valid}};
+  assign coord_data = head;
 
   // the gathers pop in lockstep
   assert property (@(posedge clk) disable iff (rst_edge_n !== 1'b1) coord_pop == {PLANES{coord_pop[0]}});

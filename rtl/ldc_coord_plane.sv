@@ -39,6 +39,43 @@ module ldc_coord_plane (
   logic signed [34:0] pixel_product [FIELDS];
   logic signed [24:0] pixel_base [FIELDS];
 
+  // local copies of the shared operands
+  // The operands reach the three planes over long wires, so every plane registers
+  // its own copy, and the coordinate generator feeds them one stage early.
+  logic [8:0] operand_weight_x;
+  logic [17:0] operand_rho;
+  logic [17:0] operand_rho_square;
+  logic signed [11:0] operand_dx;
+  logic signed [11:0] operand_dy;
+  logic [8:0] operand_column;
+  logic [10:0] operand_row;
+  logic signed [15:0] operand_k1;
+  logic signed [15:0] operand_k2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_weight_x <= '0;
+      operand_rho <= '0;
+      operand_rho_square <= '0;
+      operand_dx <= '0;
+      operand_dy <= '0;
+      operand_column <= '0;
+      operand_row <= '0;
+      operand_k1 <= '0;
+      operand_k2 <= '0;
+    end else begin
+      operand_weight_x <= weight_x;
+      operand_rho <= rho;
+      operand_rho_square <= rho_square;
+      operand_dx <= dx;
+      operand_dy <= dy;
+      operand_column <= column;
+      operand_row <= row;
+      operand_k1 <= k1;
+      operand_k2 <= k2;
+    end
+  end
+
   ldc_clock_gate u_top_gate (
     .clk(clk),
     .enable(top_load),
@@ -70,7 +107,7 @@ module ldc_coord_plane (
   end
 
   assign weight_y_signed = {1'b0, weight_y};
-  assign weight_x_signed = {1'b0, weight_x};
+  assign weight_x_signed = {1'b0, operand_weight_x};
 
   // column interpolation along y, once per grid column
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,10 +148,16 @@ module ldc_coord_plane (
   end
 
   // radial term
-  logic signed [18:0] rho_signed;
-  logic signed [18:0] rho_square_signed;
-  logic signed [34:0] k1_product;
-  logic signed [34:0] k2_product;
+  // Each 16x18 product is split at bit 9 of rho and rho squared, and the four
+  // partial products are added in the stage that forms radial_scale.
+  logic signed [9:0] rho_low;
+  logic signed [9:0] rho_high;
+  logic signed [9:0] rho_square_low;
+  logic signed [9:0] rho_square_high;
+  logic signed [25:0] k1_low;
+  logic signed [25:0] k1_high;
+  logic signed [25:0] k2_low;
+  logic signed [25:0] k2_high;
   logic signed [35:0] radial_sum;
   logic signed [21:0] radial_scale;
   logic signed [33:0] radial_x_product;
@@ -122,22 +165,28 @@ module ldc_coord_plane (
   logic signed [15:0] radial_x;
   logic signed [15:0] radial_y;
 
-  assign rho_signed = {1'b0, rho};
-  assign rho_square_signed = {1'b0, rho_square};
-  assign radial_sum = 36'(k1_product) + 36'(k2_product);
-  assign radial_x_product = dx * radial_scale;
-  assign radial_y_product = dy * radial_scale;
+  assign rho_low = {1'b0, operand_rho[8:0]};
+  assign rho_high = {1'b0, operand_rho[17:9]};
+  assign rho_square_low = {1'b0, operand_rho_square[8:0]};
+  assign rho_square_high = {1'b0, operand_rho_square[17:9]};
+  assign radial_sum = (36'(k1_high) <<< 9) + 36'(k1_low) + (36'(k2_high) <<< 9) + 36'(k2_low);
+  assign radial_x_product = operand_dx * radial_scale;
+  assign radial_y_product = operand_dy * radial_scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      k1_product <= '0;
-      k2_product <= '0;
+      k1_low <= '0;
+      k1_high <= '0;
+      k2_low <= '0;
+      k2_high <= '0;
       radial_scale <= '0;
       radial_x <= '0;
       radial_y <= '0;
     end else begin
-      k1_product <= k1 * rho_signed;
-      k2_product <= k2 * rho_square_signed;
+      k1_low <= operand_k1 * rho_low;
+      k1_high <= operand_k1 * rho_high;
+      k2_low <= operand_k2 * rho_square_low;
+      k2_high <= operand_k2 * rho_square_high;
       radial_scale <= radial_sum[35:14];
       radial_x <= radial_x_product[33:18];
       radial_y <= radial_y_product[33:18];
@@ -212,9 +261,9 @@ module ldc_coord_plane (
   // The last two rows of a 2046- or 2047-row frame can pass the 18-bit range.
   // The row saturates at 2^17 - 33, so that the split at S + 32 for three taps
   // still fits, and every tap row it selects is clamped to R - 1 as before.
-  assign source_y = signed'({2'b00, row, 6'd0}) + 19'(shift_y);
+  assign source_y = signed'({2'b00, operand_row, 6'd0}) + 19'(shift_y);
 
-  assign coord.sx = {1'b0, column, 6'd0} + 16'(shift_x);
+  assign coord.sx = {1'b0, operand_column, 6'd0} + 16'(shift_x);
   assign coord.sy = source_y > 19'sd131039 ? 18'd131039 : source_y[17:0];
   assign coord.gain = gain;
 

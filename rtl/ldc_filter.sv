@@ -6,8 +6,8 @@ module ldc_filter #(
   input  logic                 scan_en,
   input  logic                 tap_valid,
   input  logic [3:0][3:0][9:0] tap_taps,
-  input  logic [5:0]           tap_frac_x,
-  input  logic [5:0]           tap_frac_y,
+  input  logic [3:0][11:0]     tap_weight_x,
+  input  logic [3:0][11:0]     tap_weight_y,
   input  logic [15:0]          tap_gain,
   input  logic                 tap_first,
   input  logic                 tap_last,
@@ -16,52 +16,6 @@ module ldc_filter #(
   output logic                 plane_first,
   output logic                 plane_last
 );
-
-  typedef logic signed [11:0] weight_t;
-  typedef logic [63:0][TAPS-1:0][11:0] weight_table_t;
-
-  // weights in 1/1024, Lagrange for 3 taps and Catmull-Rom for 4
-  function automatic weight_t tap_weight(input int frac, input int index);
-    int offset;
-    int below;
-    int above;
-    int square;
-    int cube;
-    int early;
-    int middle;
-    int late;
-    if (TAPS == 3) begin
-      offset = frac - 32;
-      below = (offset * offset - 64 * offset + 4) >>> 3;
-      above = (offset * offset + 64 * offset + 4) >>> 3;
-      case (index)
-        0: return weight_t'(below);
-        1: return weight_t'(1024 - below - above);
-        default: return weight_t'(above);
-      endcase
-    end
-    square = frac * frac;
-    cube = square * frac;
-    early = (-cube + 128 * square - 4096 * frac + 256) >>> 9;
-    middle = (-3 * cube + 256 * square + 4096 * frac + 256) >>> 9;
-    late = (cube - 64 * square + 256) >>> 9;
-    case (index)
-      0: return weight_t'(early);
-      1: return weight_t'(1024 - early - middle - late);
-      2: return weight_t'(middle);
-      default: return weight_t'(late);
-    endcase
-  endfunction
-
-  function automatic weight_table_t weight_table();
-    weight_table_t weights;
-    for (int frac = 0; frac < 64; frac++) begin
-      for (int index = 0; index < TAPS; index++) begin
-        weights[frac][index] = tap_weight(frac, index);
-      end
-    end
-    return weights;
-  endfunction
 
   // valid and markers
   logic [9:4] valid;
@@ -104,21 +58,22 @@ module ldc_filter #(
   logic signed [17:0] vertical_value;
 
   if (TAPS == 2) begin : g_bilinear
-    logic signed [6:0] frac_x_signed;
+    logic signed [6:0] step_x;
     logic signed [10:0] tap_difference [2];
     logic signed [16:0] horizontal_product [2];
     logic signed [10:0] horizontal_base [2];
-    logic [5:0] stage4_frac_y;
+    logic [5:0] stage4_step_y;
     logic signed [22:0] horizontal_sum [2];
-    logic [5:0] stage5_frac_y;
-    logic signed [6:0] frac_y_signed;
+    logic [5:0] stage5_step_y;
+    logic signed [6:0] step_y;
     logic signed [17:0] row_difference;
     logic signed [23:0] vertical_product;
     logic signed [16:0] vertical_base;
     logic signed [27:0] vertical_sum;
 
     // horizontal products
-    assign frac_x_signed = {1'b0, tap_frac_x};
+    // Bilinear weights are multiples of 16, so only bits [9:4] of the second weight enter the product.
+    assign step_x = {1'b0, tap_weight_x[1][9:4]};
 
     always_comb begin
       for (int row = 0; row < 2; row++) begin
@@ -132,13 +87,13 @@ module ldc_filter #(
           horizontal_product[row] <= '0;
           horizontal_base[row] <= '0;
         end
-        stage4_frac_y <= '0;
+        stage4_step_y <= '0;
       end else begin
         for (int row = 0; row < 2; row++) begin
-          horizontal_product[row] <= frac_x_signed * tap_difference[row];
+          horizontal_product[row] <= step_x * tap_difference[row];
           horizontal_base[row] <= {1'b0, tap_taps[row][0]};
         end
-        stage4_frac_y <= tap_frac_y;
+        stage4_step_y <= tap_weight_y[1][9:4];
       end
     end
 
@@ -154,17 +109,17 @@ module ldc_filter #(
         for (int row = 0; row < 2; row++) begin
           row_value[row] <= '0;
         end
-        stage5_frac_y <= '0;
+        stage5_step_y <= '0;
       end else begin
         for (int row = 0; row < 2; row++) begin
           row_value[row] <= horizontal_sum[row][22:6];
         end
-        stage5_frac_y <= stage4_frac_y;
+        stage5_step_y <= stage4_step_y;
       end
     end
 
     // vertical product
-    assign frac_y_signed = {1'b0, stage5_frac_y};
+    assign step_y = {1'b0, stage5_step_y};
     assign row_difference = 18'(row_value[1]) - 18'(row_value[0]);
 
     always_ff @(posedge stage_clk[6] or negedge rst_n) begin
@@ -172,7 +127,7 @@ module ldc_filter #(
         vertical_product <= '0;
         vertical_base <= '0;
       end else begin
-        vertical_product <= frac_y_signed * row_difference;
+        vertical_product <= step_y * row_difference;
         vertical_base <= row_value[0];
       end
     end
@@ -188,8 +143,6 @@ module ldc_filter #(
       end
     end
   end else begin : g_table
-    localparam weight_table_t WEIGHTS = weight_table();
-
     logic signed [11:0] weight_x [TAPS];
     logic signed [10:0] tap_value [TAPS][TAPS];
     logic signed [21:0] horizontal_product [TAPS][TAPS];
@@ -199,10 +152,10 @@ module ldc_filter #(
     logic signed [28:0] vertical_product [TAPS];
     logic signed [30:0] vertical_sum;
 
-    // weights from the fractions
+    // signed weights and taps
     always_comb begin
       for (int column = 0; column < TAPS; column++) begin
-        weight_x[column] = WEIGHTS[tap_frac_x][column];
+        weight_x[column] = tap_weight_x[column];
       end
       for (int row = 0; row < TAPS; row++) begin
         for (int column = 0; column < TAPS; column++) begin
@@ -225,7 +178,7 @@ module ldc_filter #(
           for (int column = 0; column < TAPS; column++) begin
             horizontal_product[row][column] <= weight_x[column] * tap_value[row][column];
           end
-          stage4_weight_y[row] <= WEIGHTS[tap_frac_y][row];
+          stage4_weight_y[row] <= tap_weight_y[row];
         end
       end
     end

@@ -37,7 +37,8 @@ module ldc_regs
   typedef enum logic [1:0] {
     IDLE = 2'd0,
     GRID = 2'd1,
-    DONE = 2'd2
+    DONE = 2'd2,
+    LOAD = 2'd3
   } state_t;
 
   state_t state;
@@ -54,6 +55,7 @@ module ldc_regs
   logic register_write;
   logic staging_write;
   logic [31:0] read_value;
+  logic [31:0] read_word;
   logic error;
   logic commit_pending;
   logic commit_write;
@@ -89,18 +91,30 @@ module ldc_regs
   // access sequence
   // A request withdrawn during a grid access is finished without an acknowledge,
   // and the next request is taken only after the request was seen low.
+  // Reads spend one cycle in LOAD, where ack_rdata is taken from read_word.
   always_comb begin
     state_next = state;
     case (state)
       IDLE: begin
         if (req_sync) begin
-          state_next = grid_access ? GRID : DONE;
+          if (grid_access) begin
+            state_next = GRID;
+          end else begin
+            state_next = req_write ? DONE : LOAD;
+          end
         end
       end
       GRID: begin
         if (grid_ack) begin
-          state_next = (abandoned || !req_sync) ? IDLE : DONE;
+          if (abandoned || !req_sync) begin
+            state_next = IDLE;
+          end else begin
+            state_next = grid_write ? DONE : LOAD;
+          end
         end
+      end
+      LOAD: begin
+        state_next = req_sync ? DONE : IDLE;
       end
       DONE: begin
         if (!req_sync) begin
@@ -181,11 +195,19 @@ module ldc_regs
     end
   end
 
+  // The grid word is held in the coordinate generator from grid_ack on, so read_word
+  // follows it during GRID and ack_rdata takes it a cycle later, away from grid_ack.
   always_ff @(posedge clk) begin
-    if (start && !req_write && !grid_access) begin
-      ack_rdata <= read_value;
-    end else if (state == GRID && grid_ack && !grid_write) begin
-      ack_rdata <= grid_half ? {16'd0, grid_rdata[47:32]} : grid_rdata[31:0];
+    if (state == GRID) begin
+      read_word <= grid_half ? {16'd0, grid_rdata[47:32]} : grid_rdata[31:0];
+    end else begin
+      read_word <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      ack_rdata <= read_word;
     end
   end
 
