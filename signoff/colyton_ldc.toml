@@ -23,3 +23,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [power]
 workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow; functional mode holds scan_en and scan_mode low"

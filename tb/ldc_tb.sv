@@ -9,6 +9,8 @@ module ldc_tb;
   localparam real APB_PERIOD_NS = 20.0;
   localparam int APB_TIMEOUT_CYCLES = 2000;
   localparam int DRAIN_CYCLES = 512;
+  localparam int STALL_SETTLE_CYCLES = 256;
+  localparam int STALL_TIMEOUT_CYCLES = 4000;
 
   // options
   string test_name = "";
@@ -112,12 +114,23 @@ module ldc_tb;
   bit [31:0] gap_random = 0;
   bit [31:0] ready_random = 0;
 
+  // output stall and throughput floor from the program
+  bit stall_armed = 0;
+  int stall_after = 0;
+  int stall_input_limit = 0;
+  int throughput_floor = 0;
+
+  // second accepted value for the next read
+  bit read_alternative_valid = 0;
+  logic [31:0] read_alternative = 0;
+
   // apb requests from the program thread
   int apb_requests = 0;
   int apb_completed = 0;
   bit apb_request_write = 0;
   bit [13:0] apb_request_address = 0;
   bit [31:0] apb_request_data = 0;
+  bit apb_request_loose = 0;
   logic [31:0] apb_result_data = 'x;
   logic apb_result_error = 'x;
 
@@ -247,9 +260,11 @@ module ldc_tb;
 
   task automatic apb_access(input bit write, input bit [13:0] address, input bit [31:0] data,
                             output logic [31:0] read_data, output logic error);
+    wait (apb_completed == apb_requests);
     apb_request_write = write;
     apb_request_address = address;
     apb_request_data = data;
+    apb_request_loose = 1'b0;
     apb_requests++;
     wait (apb_completed == apb_requests);
     read_data = apb_result_data;
@@ -292,9 +307,11 @@ module ldc_tb;
         end
         8'h02: begin
           apb_access(1'b0, a[13:0], '0, read_data, error);
-          if (error !== 1'b0 || read_data !== d)
-            fail($sformatf("command %0d: read of %04h returned %08h with PSLVERR %b, expected %08h",
-                           step, a[13:0], read_data, error, d));
+          if (error !== 1'b0 || (read_data !== d && !(read_alternative_valid && read_data === read_alternative)))
+            fail($sformatf("command %0d: read of %04h returned %08h with PSLVERR %b, expected %08h%s",
+                           step, a[13:0], read_data, error, d,
+                           read_alternative_valid ? $sformatf(" or %08h", read_alternative) : ""));
+          read_alternative_valid = 1'b0;
         end
         8'h03: begin
           start_send(int'(a));
@@ -355,11 +372,57 @@ module ldc_tb;
         8'h0A: begin
           start_send(int'(a));
         end
+        8'h0B: begin
+          wait (apb_completed == apb_requests);
+          apb_request_write = a[23];
+          apb_request_address = a[13:0];
+          apb_request_data = d;
+          apb_request_loose = 1'b1;
+          apb_requests++;
+        end
+        8'h0C: begin
+          output_stall(int'(a), int'(d));
+        end
+        8'h0D: begin
+          throughput_floor = int'(d);
+        end
+        8'h0E: begin
+          read_alternative_valid = 1'b1;
+          read_alternative = d;
+        end
         default: fail($sformatf("command %0d has the unknown code %02h", step, op));
       endcase
       steps_done++;
     end
     fail("program.mem has no end command (00)");
+  endtask
+
+  // The sink stops after output beat stop, so at most 16 more pixels leave the window, one per
+  // credit. The input must then stop at exactly beat limit, the first pixel of the first row
+  // whose slot is still held, and stay there.
+  task automatic output_stall(input int stop, input int limit);
+    int idle;
+    int last_seen;
+    if (expected_index > stop)
+      fail($sformatf("command %0d: the output passed beat %0d before the stall", current_step, stop));
+    stall_after = stop;
+    stall_input_limit = limit;
+    stall_armed = 1'b1;
+    idle = 0;
+    last_seen = in_accepted;
+    while (expected_index < stop || in_accepted < limit) begin
+      @(posedge clk);
+      if (expected_index >= stop) begin
+        if (in_accepted == last_seen) idle++;
+        else idle = 0;
+        last_seen = in_accepted;
+        if (idle > STALL_TIMEOUT_CYCLES)
+          fail($sformatf("command %0d: with the output stopped after beat %0d the input stopped at beat %0d, expected %0d",
+                         current_step, stop, in_accepted, limit));
+      end
+    end
+    repeat (STALL_SETTLE_CYCLES) @(posedge clk);
+    stall_armed = 1'b0;
   endtask
 
   task automatic finish_run();
@@ -376,6 +439,14 @@ module ldc_tb;
       if (beats_checked == 0) fail("the workload produced no output beat");
       throughput = real'(beats_checked) / real'(last_beat_cycle - first_beat_cycle + 1);
       $display("FIGURE sustained_throughput %0.4f", throughput);
+    end
+    if (throughput_floor > 0) begin
+      if (beats_checked < 2) fail("the throughput floor needs at least two output beats");
+      throughput = real'(beats_checked) / real'(last_beat_cycle - first_beat_cycle + 1);
+      $display("FIGURE conflict_free_throughput %0.4f", throughput);
+      if (throughput * 1000.0 < real'(throughput_floor))
+        fail($sformatf("output throughput %0.4f pixels per cycle, less than %0.3f", throughput,
+                       real'(throughput_floor) / 1000.0));
     end
     $display("bench: %0d beats checked, %0d discarded after resets, %0d cycles", beats_checked,
              beats_received - beats_checked, cycle);
@@ -454,12 +525,18 @@ module ldc_tb;
       end
     end
 
-    if (ready_low_pct > 0) begin
+    if (stall_armed && expected_index >= stall_after) begin
+      m_axis_tready <= 1'b0;
+    end else if (ready_low_pct > 0) begin
       ready_random = next_random(ready_random);
       m_axis_tready <= (ready_random % 100) >= ready_low_pct;
     end else begin
       m_axis_tready <= 1'b1;
     end
+
+    if (stall_armed && in_accepted > stall_input_limit)
+      fail($sformatf("input beat %0d accepted while the output is stopped after beat %0d, limit %0d",
+                     in_accepted - 1, stall_after, stall_input_limit));
   end
 
   // apb master
@@ -486,6 +563,11 @@ module ldc_tb;
       end
       default: begin
         if (apb_pready === 1'b1) begin
+          if (apb_request_loose && (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1))
+            fail($sformatf("APB access to %04h answered with PSLVERR %b", apb_paddr, apb_pslverr));
+          if (apb_request_loose && !apb_pwrite && apb_pslverr === 1'b0 && apb_prdata !== apb_request_data)
+            fail($sformatf("APB read of %04h answered OKAY with %08h, expected %08h", apb_paddr, apb_prdata,
+                           apb_request_data));
           apb_result_data <= apb_prdata;
           apb_result_error <= apb_pslverr;
           apb_psel <= 1'b0;

@@ -22,6 +22,10 @@ OP_RESET_CORE = 0x07
 OP_RESET_APB = 0x08
 OP_RESET_BOTH = 0x09
 OP_SEND_ASYNC = 0x0A
+OP_ACCESS_ASYNC = 0x0B
+OP_OUTPUT_STALL = 0x0C
+OP_THROUGHPUT_FLOOR = 0x0D
+OP_READ_ALTERNATIVE = 0x0E
 
 # reset lengths cover 4 clk plus 4 apb_pclk cycles (110 ns)
 CORE_RESET_CYCLES = 18
@@ -29,6 +33,17 @@ APB_RESET_CYCLES = 6
 
 # an access that starts before the bridge has seen the core leave reset may end with PSLVERR
 RESET_SETTLE_CYCLES = 32
+
+# the window takes at most one pixel for each output FIFO credit beyond the port
+OUTPUT_CREDITS = 16
+CACHE_SLOTS = 12
+RELEASE_LAG = 4
+
+# one pixel per cycle without bank conflicts, less margin for the coordinate generator
+IDENTITY_THROUGHPUT = 0.9
+
+# clk cycles from an access without waiting to its answer, with room to spare
+HANDSHAKE_CYCLES = 32
 
 # cycle estimate only
 APB_ACCESS_CYCLES = 40
@@ -78,6 +93,16 @@ class Case:
         self.read(ldc.grid_address(plane, index))
         self.read(ldc.grid_address(plane, index, upper=True))
 
+    def read_either(self, address, first, second):
+        if first != second:
+            self.command(OP_READ_ALTERNATIVE, 0, first)
+        self.command(OP_READ, address, second)
+        self.cycles += APB_ACCESS_CYCLES
+
+    # the answer may be OKAY or PSLVERR, and a read answered OKAY returns the value given
+    def access_async(self, address, write, data):
+        self.command(OP_ACCESS_ASYNC, address | (write << 23), data)
+
     # pixel stream
 
     def send(self, beats, blocking=True):
@@ -100,6 +125,12 @@ class Case:
 
     def output_count(self):
         return len(self.block.output)
+
+    def throughput_floor(self, pixels_per_cycle):
+        self.command(OP_THROUGHPUT_FLOOR, 0, round(1000 * pixels_per_cycle))
+
+    def output_stall(self, stop, limit):
+        self.command(OP_OUTPUT_STALL, stop, limit)
 
     # resets
 
@@ -231,14 +262,61 @@ def settle(case):
     case.wait(RESET_SETTLE_CYCLES)
 
 
+def stripe_rows(configs):
+    """(stripe number, width) of every input row of well-formed frames, in arrival order."""
+    rows = []
+    stripe = 0
+    for config in configs:
+        for _, width in config.stripes():
+            rows += [(stripe, width)] * config.frame_height
+            stripe += 1
+    return rows
+
+
+def stall_input_limit(configs, stop):
+    """Input beats accepted, at most and in the end, while the output stops after beat stop.
+
+    With the sink stopped, the window takes at most OUTPUT_CREDITS more pixels. The rows that
+    have left the window release the rows RELEASE_LAG behind them, or the whole stripe once its
+    last row has left, and input row n is accepted only when row n - CACHE_SLOTS is released.
+    """
+    rows = stripe_rows(configs)
+    taken = stop + OUTPUT_CREDITS
+    left = 0
+    beats = 0
+    for _, width in rows:
+        if beats + width > taken:
+            break
+        beats += width
+        left += 1
+    released = 0
+    first = 0
+    while first < len(rows):
+        last = first
+        while last < len(rows) and rows[last][0] == rows[first][0]:
+            last += 1
+        if left >= last:
+            released = last
+        else:
+            released = first + max(left - first - RELEASE_LAG, 0)
+            break
+        first = last
+    allowed = min(released + CACHE_SLOTS, len(rows))
+    return sum(width for _, width in rows[:allowed])
+
+
 # cases
 
 def identity():
     case = Case("identity", 101)
-    config = ldc.Config.make(96, 24, 40, 8, 12, 6)
+    config = ldc.Config.make(760, 16, 384, 8, 120, 100)
     case.configure(config)
     case.load_map(flat_map(), config.grid_points())
-    beats = make_frame(case, config)
+    beats = make_frame(case, config) + make_frame(case, config)
+
+    # Without bank conflicts only the coordinate generator's 4 cycles a row and 2 a grid cell
+    # slow the window, about 3% at this geometry.
+    case.throughput_floor(IDENTITY_THROUGHPUT)
     case.send(beats)
     case.wait_output()
     assert [(beat.data, beat.user, beat.last) for beat in case.block.output] == beats
@@ -269,8 +347,27 @@ def frames():
         ldc.Config.make(96, 30, 32, 12, 8, 5, center=(20, 1700),
                         k1=(-1500, 2600, -400), k2=(900, -2500, 1800)),
     ]
-    case.configure(configs[0])
-    case.load_map(warp_map(case.rng, 950, (3000, 5600), bias=(200, 0, -200)), used_points(*configs))
+
+    # the first frame keeps the reset stripe width (384) and grid steps (120 and 100), so the
+    # stripe columns and grid offsets reach their high bits, and its second stripe is 101 wide
+    wide = ldc.Config.make(477, 14, 384, 8, 120, 100, center=(300, 620),
+                           k1=(1800, -1200, 2400), k2=(-900, 1500, 600))
+    assert wide.registers()[ldc.STRIPE] == ldc.PROGRAMMED_RESET[ldc.STRIPE]
+    assert wide.registers()[ldc.GRID_STEP] == ldc.PROGRAMMED_RESET[ldc.GRID_STEP]
+    assert wide.registers()[ldc.GRID_RECIP] == ldc.PROGRAMMED_RESET[ldc.GRID_RECIP]
+    for address in (ldc.FRAME_SIZE, ldc.CENTER, ldc.COEF_R, ldc.COEF_G, ldc.COEF_B):
+        case.write(address, wide.registers()[address])
+    case.write(ldc.COMMIT, 1)
+    configs.insert(0, wide)
+    grid_map = warp_map(case.rng, 950, (3000, 5600), bias=(200, 0, -200))
+
+    # The wide frame's points move rows by less than a pixel, so a bank holds a tap row from the
+    # end of one output row to the start of the next.
+    for plane, i, j in list(grid_map):
+        if (i, j) in wide.grid_points():
+            dx, _, gain = grid_map[plane, i, j]
+            grid_map[plane, i, j] = (dx, case.rng.randrange(-60, 61), gain)
+    case.load_map(grid_map, used_points(*configs))
 
     # each commit lands inside the frame before, after its first output beat
     before = 0
@@ -279,7 +376,8 @@ def frames():
             case.wait_output(before + 1)
             case.configure(config)
             before = case.output_count()
-        case.send(make_frame(case, config), blocking=False)
+        image = random_image(case.rng, config) if config is wide else pattern_image(case.rng, config)
+        case.send(ldc.frame_beats(config, image), blocking=False)
     case.wait_output()
     return case
 
@@ -295,6 +393,10 @@ def handshake():
     case.configure(configs[0])
     case.load_map(warp_map(case.rng, 900, (2800, 6000), bias=(250, 0, -250)), used_points(*configs))
     case.send(make_frame(case, configs[0]), blocking=False)
+
+    # the output stops for a while, mid-stripe and just before a stripe end
+    for stop in (6 * 40 + 11, 23 * 40 - 9):
+        case.output_stall(stop, stall_input_limit(configs[:1], stop))
     case.wait_output(1)
     case.configure(configs[1])
     case.send(make_frame(case, configs[1]))
@@ -344,9 +446,11 @@ def malformed():
     open_row = open_row[:position] + [(data, user, False)] + dropped
 
     # a frame with no complete row, then a normal frame
+    # The frame closed in stripe 0 goes first, so that its stripe takes the second entry of the
+    # stripe record queue, where only the recorded frame end stops the output after it.
     stub = make_frame(case, second)[:7]
     final = make_frame(case, second)
-    case.send(short + open_row + stub + final)
+    case.send(open_row + short + stub + final)
     case.wait_output()
     case.poll_idle()
     case.read(ldc.STATUS)
@@ -446,6 +550,41 @@ def reset_both():
     return case
 
 
+def reset_inside_access(case, kind, plane, index, delay):
+    """An access without waiting for its answer, then a core reset after delay clk cycles."""
+    upper = ldc.grid_address(plane, index, upper=True)
+    lower = ldc.grid_address(plane, index)
+    old_word = case.block.grid[plane][index]
+    new_point = random_point(case.rng)
+    new_word = ldc.grid_word(*new_point)
+
+    # the read data held before differs from what the access returns
+    case.read(ldc.STATUS)
+    if kind == 0:
+        case.access_async(ldc.CENTER, 1, 0x03450210 + delay)
+    elif kind == 1:
+        case.write(lower, new_word & 0xFFFFFFFF)
+        case.access_async(upper, 1, new_word >> 32)
+    elif kind == 2:
+        case.access_async(ldc.COEF_B, 0, case.block.read(ldc.COEF_B))
+    else:
+        case.access_async(lower, 0, case.block.read(lower))
+    if delay:
+        case.wait(delay)
+    case.reset_core()
+    settle(case)
+
+    # a core reset sets the registers back, and a grid write is carried out or dropped
+    if kind == 1:
+        case.read_either(lower, old_word & 0xFFFFFFFF, new_word & 0xFFFFFFFF)
+        case.read_either(upper, old_word >> 32, new_word >> 32)
+        case.write_point(plane, index, *new_point)
+    case.read((ldc.CENTER, ldc.ID, ldc.COEF_B, ldc.ID)[kind])
+    case.read_point(plane, index)
+    case.write(ldc.COEF_B, 0x7F01_80FF ^ delay)
+    case.read(ldc.COEF_B)
+
+
 def crossing():
     case = Case("crossing", 110)
     points = [(plane, 200 + 3 * plane + k) for plane in range(ldc.PLANES) for k in range(3)]
@@ -472,6 +611,11 @@ def crossing():
         case.read((ldc.CENTER, ldc.ID, ldc.ID, ldc.COEF_G)[kind])
         case.read_point(plane, index)
         case.read(ldc.STATUS)
+
+    # core reset in the middle of an access, at every clk cycle of the handshake
+    for kind, (plane, index) in enumerate(points[:4]):
+        for delay in range(HANDSHAKE_CYCLES):
+            reset_inside_access(case, kind, plane, index, delay)
 
     # apb reset after an access
     for delay in range(8):
