@@ -70,7 +70,7 @@ pnr-congestion:
 pnr-check: pnr-def
 	python3 $(PNR_ROOT)/scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.odb.def \
 	  --plan $(PNR_REPORTS)/floorplan.json --config $(PNR_ROOT)/flow/config.mk \
-	  --platform $(PNR_PLATFORM)
+	  --platform $(PNR_PLATFORM) --pending $(PNR_ROOT)/signoff/pending
 
 pnr-times:
 	$(PNR_MAKE) elapsed

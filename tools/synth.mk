@@ -37,3 +37,8 @@ eqcheck: $(EQCHECK_NETLIST)
 	  $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) $(addprefix --liberty ,$(SYNTH_LIBS))
 	cd "$$(realpath $(EQCHECK_DIR))" && { eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -h "Verdict" run.log; exit $$status; }
+
+# the tools that the flow runs; a missing one fails
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
