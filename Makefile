@@ -2,7 +2,7 @@ SHELL = /bin/bash
 SIGNOFF_CONFIG = signoff/colyton_ldc.toml
 JOBS ?= 4
 
-.PHONY: all bench bench-4state model-check test synth eqcheck place early signoff ci
+.PHONY: all bench bench-4state model-check test place early signoff
 
 all: bench synth
 

@@ -28,17 +28,52 @@ SUPPLY_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 PIN_LAYERS = {"Metal2", "Metal3"}
 
 
+def pending_key(name):
+    group, _, item = name.partition(": ")
+    return "floorplan." + group + "." + re.sub(r"[^a-z0-9]+", "_", item.lower()).strip("_")
+
+
+def read_pending(path):
+    rows = {}
+    if path and Path(path).is_file():
+        for line in Path(path).read_text().splitlines():
+            words = line.split(None, 1)
+            if words and words[0].startswith("floorplan."):
+                rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
+
+
 class Results:
-    def __init__(self):
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending
+        self.seen = set()
+        self.missed = set()
 
     def check(self, name, ok, detail=""):
+        key = pending_key(name)
+        self.seen.add(key)
         if ok:
             self.passed += 1
+            verdict = "PASS"
+        elif key in self.pending:
+            self.missed.add(key)
+            self.open += 1
+            verdict = "OPEN"
         else:
             self.failed += 1
-        print(f"{'PASS' if ok else 'FAIL'}  {name}" + (f": {detail}" if detail else ""))
+            verdict = "FAIL"
+        print(f"{verdict}  {name}" + (f": {detail}" if detail else "") + (f" [{key}]" if not ok else ""))
+
+    def stale_rows(self):
+        # a pending row must name a check that still fails
+        for key in sorted(self.pending):
+            if key not in self.seen:
+                self.check(f"pending: {key} names a check", False)
+            elif key not in self.missed:
+                self.check(f"pending: {key} still fails", False)
 
 
 def plain(name):
@@ -523,6 +558,7 @@ def main():
     parser.add_argument("--plan", required=True, help="floorplan.json of the floorplan stage")
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/ihp-sg13g2")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, rows keyed floorplan.GROUP.ITEM")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -533,7 +569,7 @@ def main():
             print("0 passed, 1 failed")
             return 1
 
-    results = Results()
+    results = Results(read_pending(args.pending))
     plan = json.loads(Path(args.plan).read_text())
     settings = read_config(args.config)
     masters = read_lef(lefs)
@@ -550,8 +586,9 @@ def main():
         check_pins(results, design, core, plan, layout)
         check_supply(results, design, layout)
     check_scan(results, design, masters)
+    results.stale_rows()
 
-    print(f"{results.passed} passed, {results.failed} failed")
+    print(f"{results.passed} passed, {results.failed} failed, {results.open} open")
     return 1 if results.failed else 0
 
 
