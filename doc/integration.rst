@@ -25,14 +25,14 @@ Timing budgets
 
 Budgets are measured from the mean clock arrival at the block's registers.
 
-===================  ===========  ================  ==========================
-interface            clock        budget outside    notes
-===================  ===========  ================  ==========================
-``s_axis_*``         ``clk``      2.6 ns            both directions
-``m_axis_*``         ``clk``      2.9 ns            both directions
-``apb_*``            ``apb_pclk`` 10 ns             both directions
-``scan_*``           ``clk``      25% of period     chain 15 on ``apb_pclk``
-===================  ===========  ================  ==========================
+===================  ==============  ================  ==========================
+interface            clock           budget outside    notes
+===================  ==============  ================  ==========================
+``s_axis_*``         ``clk``         2.6 ns            both directions
+``m_axis_*``         ``clk``         2.9 ns            both directions
+``apb_*``            ``apb_pclk``    10 ns             both directions
+``scan_*``           ``clk``         25% of period     chain 15 on ``apb_pclk``
+===================  ==============  ================  ==========================
 
 ``apb_pclk`` is asynchronous to ``clk``. Both resets are asynchronous inputs
 and must be held for at least 4 cycles of each clock. The drivers assumed at

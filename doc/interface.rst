@@ -9,38 +9,38 @@ the specification (COLYTON-LDC specification).
 Ports
 -----
 
-===================  =====  =====  ===========  ==================================
-port                 dir    width  clock        function
-===================  =====  =====  ===========  ==================================
-``clk``              in     1                   core clock, 155 MHz
-``rst_n``            in     1      async        core reset, active low
-``s_axis_tdata``     in     32     ``clk``      ``{2'b00, R, G, B}``, 10 bits each
-``s_axis_tvalid``    in     1      ``clk``      input pixel valid
-``s_axis_tready``    out    1      ``clk``      input pixel accepted
-``s_axis_tuser``     in     1      ``clk``      first pixel of a frame
-``s_axis_tlast``     in     1      ``clk``      last pixel of a stripe row
-``m_axis_tdata``     out    32     ``clk``      ``{2'b00, R, G, B}``, 10 bits each
-``m_axis_tvalid``    out    1      ``clk``      output pixel valid
-``m_axis_tready``    in     1      ``clk``      output pixel accepted
-``m_axis_tuser``     out    1      ``clk``      first pixel of a frame
-``m_axis_tlast``     out    1      ``clk``      last pixel of a stripe row
-``apb_pclk``         in     1                   APB clock, 50 MHz, asynchronous
-``apb_presetn``      in     1      async        APB reset, active low
-``apb_psel``         in     1      ``apb_pclk`` select
-``apb_penable``      in     1      ``apb_pclk`` access phase
-``apb_pwrite``       in     1      ``apb_pclk`` write
-``apb_paddr``        in     14     ``apb_pclk`` byte address, bits [1:0] ignored
-``apb_pwdata``       in     32     ``apb_pclk`` write data
-``apb_prdata``       out    32     ``apb_pclk`` read data
-``apb_pready``       out    1      ``apb_pclk`` end of access
-``apb_pslverr``      out    1      ``apb_pclk`` access failed
-``scan_en``          in     1      ``clk``      scan shift enable
-``scan_mode``        in     1      static       test mode, holds internal resets
-``scan_in``          in     16     ``clk``      chain inputs, chain 15 on
-                                                ``apb_pclk``
-``scan_out``         out    16     ``clk``      chain outputs, chain 15 on
-                                                ``apb_pclk``
-===================  =====  =====  ===========  ==================================
+===================  =====  =====  ==============  ==================================
+port                 dir    width  clock           function
+===================  =====  =====  ==============  ==================================
+``clk``              in     1                      core clock, 155 MHz
+``rst_n``            in     1      async           core reset, active low
+``s_axis_tdata``     in     32     ``clk``         ``{2'b00, R, G, B}``, 10 bits each
+``s_axis_tvalid``    in     1      ``clk``         input pixel valid
+``s_axis_tready``    out    1      ``clk``         input pixel accepted
+``s_axis_tuser``     in     1      ``clk``         first pixel of a frame
+``s_axis_tlast``     in     1      ``clk``         last pixel of a stripe row
+``m_axis_tdata``     out    32     ``clk``         ``{2'b00, R, G, B}``, 10 bits each
+``m_axis_tvalid``    out    1      ``clk``         output pixel valid
+``m_axis_tready``    in     1      ``clk``         output pixel accepted
+``m_axis_tuser``     out    1      ``clk``         first pixel of a frame
+``m_axis_tlast``     out    1      ``clk``         last pixel of a stripe row
+``apb_pclk``         in     1                      APB clock, 50 MHz, asynchronous
+``apb_presetn``      in     1      async           APB reset, active low
+``apb_psel``         in     1      ``apb_pclk``    select
+``apb_penable``      in     1      ``apb_pclk``    access phase
+``apb_pwrite``       in     1      ``apb_pclk``    write
+``apb_paddr``        in     14     ``apb_pclk``    byte address, bits [1:0] ignored
+``apb_pwdata``       in     32     ``apb_pclk``    write data
+``apb_prdata``       out    32     ``apb_pclk``    read data
+``apb_pready``       out    1      ``apb_pclk``    end of access
+``apb_pslverr``      out    1      ``apb_pclk``    access failed
+``scan_en``          in     1      ``clk``         scan shift enable
+``scan_mode``        in     1      static          test mode, holds internal resets
+``scan_in``          in     16     ``clk``         chain inputs, chain 15 on
+                                                   ``apb_pclk``
+``scan_out``         out    16     ``clk``         chain outputs, chain 15 on
+                                                   ``apb_pclk``
+===================  =====  =====  ==============  ==================================
 
 Both AXI4-Stream ports follow the AXI4-Stream protocol: a transfer takes place
 in a cycle with TVALID and TREADY both high, and a master holds TDATA, TUSER and

@@ -445,33 +445,33 @@ Inside the block, ``rst_n`` of a module is the core reset after
 ``rst_edge_n`` is the clock-edge reset (asserted and released on a ``clk``
 edge) that the SRAM pin registers and their sources take.
 
-==================  =========================================================
-module              contents
-==================  =========================================================
-``colyton_ldc``     top: instances and wiring only, scan outputs tied low
-``ldc_pkg``         ``cfg_t`` (the programmed set), ``coord_t``
-``ldc_apb_bridge``  APB domain: held address and data, request and
-                    acknowledge, PSLVERR on a core in reset
-``ldc_regs``        registers, COMMIT, configuration queue, grid access
-                    request to the coordinate generator, STATUS
-``ldc_axis_in``     AXI4-Stream slave, position and marker checks, padding,
-                    drop until TUSER, HOLD
-``ldc_writer``      one per plane, six-pixel words at a three-pixel stride
-``ldc_cache_ctrl``  arrival and release counts, row start rule, output
-                    frame and stripe sequencing, the stall register
-``ldc_gather``      one per plane, window counters, window addresses, write
-                    buffer, held-word tracking, bank pins
-``ldc_tap_select``  one per plane, pin registers, multiplexers, edge clamp
-``ldc_filter``      one per plane, separable filter, gain, round and clamp
-``ldc_coord``       position counters, radial term, grid reads and
-                    interpolation, clamp, the three coordinate FIFOs
-``ldc_axis_out``    east output register, 16-entry FIFO, credits, master
-``ldc_sram_256x64`` line-cache macro with its ties
-``ldc_sram_256x48`` grid macro with its ties
-``ldc_clock_gate``  ``sg13g2_slgcp_1``, scan enable on its test input
-``ldc_sync``        three-stage synchronizer
-``ldc_reset_sync``  both core resets, held inactive by ``scan_mode``
-==================  =========================================================
+====================  =======================================================
+module                contents
+====================  =======================================================
+``colyton_ldc``       top: instances and wiring only, scan outputs tied low
+``ldc_pkg``           ``cfg_t`` (the programmed set), ``coord_t``
+``ldc_apb_bridge``    APB domain: held address and data, request and
+                      acknowledge, PSLVERR on a core in reset
+``ldc_regs``          registers, COMMIT, configuration queue, grid access
+                      request to the coordinate generator, STATUS
+``ldc_axis_in``       AXI4-Stream slave, position and marker checks, padding,
+                      drop until TUSER, HOLD
+``ldc_writer``        one per plane, six-pixel words at a three-pixel stride
+``ldc_cache_ctrl``    arrival and release counts, row start rule, output
+                      frame and stripe sequencing, the stall register
+``ldc_gather``        one per plane, window counters, window addresses, write
+                      buffer, held-word tracking, bank pins
+``ldc_tap_select``    one per plane, pin registers, multiplexers, edge clamp
+``ldc_filter``        one per plane, separable filter, gain, round and clamp
+``ldc_coord``         position counters, radial term, grid reads and
+                      interpolation, clamp, the three coordinate FIFOs
+``ldc_axis_out``      east output register, 16-entry FIFO, credits, master
+``ldc_sram_256x64``   line-cache macro with its ties
+``ldc_sram_256x48``   grid macro with its ties
+``ldc_clock_gate``    ``sg13g2_slgcp_1``, scan enable on its test input
+``ldc_sync``          three-stage synchronizer
+``ldc_reset_sync``    both core resets, held inactive by ``scan_mode``
+====================  =======================================================
 
 ``cfg_t`` has these fields, in this order from the most significant:
 ``frame_width[10:0]``, ``frame_height[10:0]``, ``stripe_width[8:0]``,
