@@ -1,4 +1,4 @@
--- reduced sizes, mapped to the real ones in README.rst
+-- reduced sizes, mapped to the real ones in the models' reference
 const
   BANKS : 3;
   SLOTS : 6;

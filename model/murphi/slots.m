@@ -1,4 +1,4 @@
--- reduced sizes, mapped to the real ones in README.rst
+-- reduced sizes, mapped to the real ones in the models' reference
 const
   SLOTS : 6;
   BELOW : 1;

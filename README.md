@@ -51,7 +51,9 @@ Open, each with its figure in `signoff/pending` or in runs/:
 - mutants: 21 of 30 caught; the survivors are listed with reasons in
   `signoff/pending`;
 - the `counterexamples` bench run is still a single normal frame; the Murphi
-  counterexamples (model/murphi/README.rst) are not yet bench cases;
+  counterexamples (Murphi models of the line cache, section Counterexamples and
+  decisions) are
+  not yet bench cases;
 - not started: clock tree, routing, GDS, IR drop, the whole sign-off run, the
   second revision, coverage and frozen RTL.
 
@@ -59,7 +61,7 @@ Open, each with its figure in `signoff/pending` or in runs/:
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 OpenROAD-flow-scripts, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT` and
-the four tools of tools/ (see tools/README.rst for their versions and steps).
+the four tools whose versions and steps are given in tools/.
 `make model` needs the Debian package rumur.
 
 The test command, which CI runs with the rest of `.ci/run`:
