@@ -49,10 +49,19 @@ export PRE_GLOBAL_PLACE_TCL = $(LDC_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LDC_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LDC_FLOW)/post_detail_place.tcl
 
-# tree and routing
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree
+# CTS_ARGS replaces the cluster and distance settings, so they are given again here
+export LDC_FUNC_SDC = $(LDC_ROOT)/constraints/func.sdc
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+export PRE_CTS_TCL = $(LDC_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(LDC_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LDC_SRAM_CLOCK_LEAD = 0.8
+export LDC_SRAM_CLOCK_WINDOW = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LDC_FLOW)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

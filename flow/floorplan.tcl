@@ -98,27 +98,33 @@ proc floorplan_geometry {die_w die_h {inset ""}} {
 
   # bands, north to south, each channel with its halos and a share of the rest
   set halos [list $halo [expr { 2 * $halo }] [expr { 2 * $halo }] [expr { 2 * $halo }]]
-  set free [expr { ($cy1 - $cy0) - $grid_h - 6 * $row_h - 7 * $halo }]
+  set free [expr { ($cy1 - $cy0) - $grid_h - 6 * $row_h - 7 * $halo - 7 * [dict get $grid row] }]
   set total_weight [expr [join $weights +]]
   set channel_h {}
   foreach weight $weights channel_halo $halos {
     lappend channel_h [expr { $channel_halo + $free * $weight / double($total_weight) }]
   }
+  # Macro rows stand on the row grid, so their pins lie on the manufacturing grid
+  # and their edges on row boundaries.
+  set step [dict get $grid row]
   set y $cy1
   set rows {}
   set channels {}
-  dict set rows grid [list [expr { $y - $grid_h }] $y R0]
-  set y [expr { $y - $grid_h }]
+  set bottom [floorplan_snap_down [expr { $y - $grid_h }] $step]
+  dict set rows grid [list $bottom [expr { $bottom + $grid_h }] R0]
+  set y $bottom
   dict set channels coord [list [expr { $y - [lindex $channel_h 0] }] $y]
   set y [expr { $y - [lindex $channel_h 0] }]
   set index 1
   foreach plane {r g b} {
-    dict set rows ${plane}_upper [list [expr { $y - $row_h }] $y R0]
-    set y [expr { $y - $row_h }]
+    set bottom [floorplan_snap_down [expr { $y - $row_h }] $step]
+    dict set rows ${plane}_upper [list $bottom [expr { $bottom + $row_h }] R0]
+    set y $bottom
     dict set channels $plane [list [expr { $y - [lindex $channel_h $index] }] $y]
     set y [expr { $y - [lindex $channel_h $index] }]
-    dict set rows ${plane}_lower [list [expr { $y - $row_h }] $y MX]
-    set y [expr { $y - $row_h }]
+    set bottom [floorplan_snap_down [expr { $y - $row_h }] $step]
+    dict set rows ${plane}_lower [list $bottom [expr { $bottom + $row_h }] MX]
+    set y $bottom
     incr index
   }
 

@@ -1,9 +1,14 @@
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] fanout_tree.tcl]
 
+fanout_tree_release
 scan_stitch
 regions_report $::env(REPORTS_DIR)/3_3_region_density.txt
 
 # The zones only guide global placement, so that repair and legalization can use any free site.
 regions_remove
 regions_release_pin_registers
+
+# trees by place for resets, scan enable and other nets of high fanout
+fanout_tree_all $::env(REPORTS_DIR)/3_3_fanout_trees.txt

@@ -7,7 +7,6 @@ proc regions_rules {} {
     r     {u_tap_r.* u_filter_r.* u_gather_r.*}
     g     {u_tap_g.* u_filter_g.* u_gather_g.*}
     b     {u_tap_b.* u_filter_b.* u_gather_b.*}
-    west  {u_coord.g_plane*.u_plane.k1_* u_coord.g_plane*.u_plane.k2_* u_coord.g_plane*.u_plane.radial_*}
     coord {u_coord.g_plane* u_coord.grid_* u_coord.tag_* u_coord.column_* u_coord.multiply_* u_coord.*_scale*
            u_coord.cell_* u_coord.access_* u_coord.walk_state* u_coord.token_weight_* u_coord.token_column*
            u_coord.token_row*}

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth/colyton_ldc.v"
-def = "build/flow/results/ihp-sg13g2/colyton_ldc/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/colyton_ldc/base/6_final.gds"
+def = "build/pnr/results/ihp-sg13g2/colyton_ldc/base/6_final.def"
+gds = "build/pnr/results/ihp-sg13g2/colyton_ldc/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] sram_clock.tcl]
+
+# timing with the built tree, port budgets at the registers' mean arrival
+set ::clock_tree_built 1
+source $::env(LDC_FUNC_SDC)
+estimate_parasitics -placement
+
+sram_clock_attach $::env(LDC_SRAM_CLOCK_LEAD) $::env(LDC_SRAM_CLOCK_WINDOW) 0.15 \
+  $::env(REPORTS_DIR)/4_sram_clock.txt
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_before_repair.txt
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_after_repair.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/4_after_repair.txt
