@@ -5,6 +5,7 @@ PNR_NETLIST ?= $(PNR_ROOT)/build/synth/colyton_ldc.v
 PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
 PNR_WORK ?= $(PNR_ROOT)/build/pnr
 PNR_VARIANT ?= base
+PNR_THREADS ?= 8
 
 PNR_STAGE_DIR = ihp-sg13g2/colyton_ldc/$(PNR_VARIANT)
 PNR_RESULTS = $(PNR_WORK)/results/$(PNR_STAGE_DIR)
@@ -17,10 +18,10 @@ PNR_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 # file from the RTL sources (-o), so a new netlist clears the variant instead.
 PNR_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_WORK) FLOW_VARIANT=$(PNR_VARIANT) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=4 SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
   SDC_FILE=$(PNR_SDC) -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-floorplan pnr-place pnr-def pnr-image pnr-congestion pnr-check pnr-times pnr-view pnr-clean
+.PHONY: pnr-cts pnr-grt pnr-route pnr-finish pnr-floorplan pnr-place pnr-def pnr-image pnr-congestion pnr-check pnr-times pnr-view pnr-clean
 
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC)
 	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(PNR_OBJECTS)
@@ -33,6 +34,18 @@ pnr-floorplan: $(PNR_RESULTS)/1_2_yosys.v
 
 pnr-place: $(PNR_RESULTS)/1_2_yosys.v
 	$(PNR_MAKE) place
+
+pnr-cts: $(PNR_RESULTS)/1_2_yosys.v
+	$(PNR_MAKE) cts
+
+pnr-grt: $(PNR_RESULTS)/1_2_yosys.v
+	$(PNR_MAKE) grt
+
+pnr-route: $(PNR_RESULTS)/1_2_yosys.v
+	$(PNR_MAKE) route
+
+pnr-finish: $(PNR_RESULTS)/1_2_yosys.v
+	$(PNR_MAKE) finish
 
 # OpenROAD can't read laypnr's database, so the placed design goes on as DEF.
 pnr-def:
