@@ -3,6 +3,7 @@ SIGNOFF_CONFIG = signoff/colyton_ldc.toml
 JOBS ?= 4
 
 .PHONY: all bench bench-4state model-check test place early signoff
+.PHONY: own-checks own-scan own-reset own-throughput own-full-frame
 
 all: bench synth
 
@@ -31,5 +32,26 @@ place: synth pnr-place pnr-view
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.odb.def -j $(JOBS) --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+signoff: pnr-finish
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# the project's own checks of the final netlist and of a full frame
+OWN_NETLIST ?= $(PNR_RESULTS)/6_final.v
+OWN_CHAINS ?= $(PNR_REPORTS)/scan_chains.txt
+OWN_CHECKS = own-scan own-reset own-throughput own-full-frame
+
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -s $$check || failed=1; done; exit $$failed
+
+own-scan:
+	python3 scripts/check_scan.py $(OWN_NETLIST) --chains $(OWN_CHAINS) --threads $(JOBS)
+
+own-reset:
+	bash scripts/check_reset.sh $(OWN_NETLIST)
+
+own-throughput:
+	bash scripts/check_gate_throughput.sh $(OWN_NETLIST)
+
+own-full-frame:
+	bash scripts/check_full_frame.sh -j $(JOBS)

@@ -1,0 +1,137 @@
+COLYTON-LDC own checks
+======================
+
+The sign-off command judges the block against its configuration, but it does
+not shift the scan chains, start the netlist from an unknown state, record the
+throughput of the final netlist or send a full frame. Four checks of the
+project's own cover these. Three run on the final netlist of the layout flow
+and one on the RTL.
+
+``make own-checks`` runs all four and ``make signoff`` runs them after the
+sign-off command. Each also has a target of its own. A check prints one result
+line that starts with its target name and ``PASS`` or ``FAIL``, and exits
+non-zero on a failure. A missing or unreadable input is a failure. Everything
+that a check builds or writes is placed under ``build/own``.
+
+Checks
+------
+
+==================  ==========  ===============================  ====================================
+target              design      reads                            passes when
+==================  ==========  ===============================  ====================================
+``own-scan``        netlist     netlist, scan chain report       every ``scan_out`` repeats its
+                                                                 ``scan_in`` after exactly the
+                                                                 chain length in the report
+``own-reset``       netlist     netlist                          no control output is X or Z for 256
+                                                                 ``clk`` cycles after both resets
+``own-throughput``  netlist     netlist, workload case           the workload run passes with
+                                                                 ``sustained_throughput`` of at
+                                                                 least 0.8
+``own-full-frame``  RTL         generated full-frame case        every output beat equals the model
+                                                                 and ``full_frame_throughput`` is at
+                                                                 least 0.8
+==================  ==========  ===============================  ====================================
+
+The netlist is ``6_final.v`` in the results folder of the layout flow, and the
+chain report is ``scan_chains.txt`` in its reports folder. ``OWN_NETLIST`` and
+``OWN_CHAINS`` on the make command line name other files.
+
+Gate-level models
+-----------------
+
+The scan and throughput checks simulate the netlist in Verilator from a random
+start state. The standard cells are written from their Liberty functions by
+Yosys, and the SRAMs use the kit's Verilog models. The clock-gating cells have
+no function in Liberty, so ``tb/own/clock_gates.v`` models them with an enable
+latch that is transparent while ``CLK`` is low. The reset check needs four
+states and runs the netlist in the four-state simulator with the kit's cell
+models and without specify blocks.
+
+Scan shift
+----------
+
+``scan_mode`` and ``scan_en`` are held at 1 and both clocks run together at the
+shift period of 40 ns. Both port resets are held high during shift, because the
+first stage of each reset synchronizer takes its port directly and
+``scan_mode`` holds only the internal resets inactive.
+
+Before each rising edge a new 16-bit word from a xorshift generator is driven
+onto ``scan_in``, for the length of the longest chain plus 256 cycles. The
+output of chain ``c`` must equal its input ``L`` cycles earlier in every cycle
+from ``L`` on, where ``L`` is the chain's flop count in the report. The report
+must list chains 0 to 15, with chain 15 on ``apb_pclk`` and the rest on
+``clk``. A chain that is broken, shorter or longer than reported, or led to
+another chain's port fails, and the result line gives the delay that was
+actually seen.
+
+Reset
+-----
+
+From an all-X state, with both clocks running at their nominal periods and
+``scan_mode``, ``scan_en`` and the bus inputs at 0, both resets are asserted
+together for 4 cycles of ``clk`` plus 4 cycles of ``apb_pclk`` (105.8 ns).
+From their release on, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``,
+``m_axis_tlast``, ``apb_pready`` and ``apb_pslverr`` are sampled at every
+falling edge of either clock for 256 ``clk`` cycles. The check fails on any X
+or Z.
+
+Throughput on the netlist
+-------------------------
+
+The sign-off's gate-level simulation runs every bench run on the final netlist
+but only judges pass or fail. Its throughput figures come from the RTL bench.
+This check therefore builds the bench on the netlist and runs the workload run
+itself. The run must end with ``BENCH PASS`` and its ``FIGURE
+sustained_throughput`` must be at least 0.8 pixels per cycle.
+
+Full frame
+----------
+
+``tests/gen_full_frame.py`` writes a frame of 1920 x 1200 pixels with every
+register at its reset value. The frame is six stripes, five of 384 columns and
+one of 40, so 2,352,000 pixels are sent. The grid holds the displacement-limit
+map of the workload case, drawn from the same seed, and the image is random.
+The reference model computes every output pixel, one stripe per process, in
+about 40 s on four cores. The case is written again only when its generator, the
+bench case generator or the model has changed.
+
+``tb/own/full_frame_tb.sv`` writes the grid over APB, sends the frame without
+gaps into a sink that is always ready and compares every output beat with the
+model. It prints ``FIGURE full_frame_throughput``, the output pixels divided by
+the cycles from the first output beat to the last. It runs on the RTL and is
+not one of the sign-off's bench runs. The check fails on any differing or extra
+beat and below 0.8 pixels per cycle.
+
+Results
+-------
+
+The layout flow has not yet written a final netlist, so the checks were
+developed on the placed netlist with stitched scan chains and its chain report.
+
+==================  ==========================================================
+target              result on the placed netlist (full frame on the RTL)
+==================  ==========================================================
+``own-scan``        16 chains of 56 to 1066 flops (16,035 in all), 1322 cycles
+``own-reset``       no unknown sample
+``own-throughput``  0.8463 pixels per cycle
+``own-full-frame``  0.9731 pixels per cycle, every pixel equal to the model
+==================  ==========================================================
+
+Every check was also run once on a bad input and failed, as listed below.
+
+==================  ==========================================  ===============================
+target              bad input                                   result
+==================  ==========================================  ===============================
+``own-scan``        ``scan_out[3]`` driven from the chain's     chain 3 follows after 1065
+                    second-last flop                            cycles, 130 of 256 bits differ
+``own-scan``        chain report without chain 15, and one      the report is rejected
+                    with an unreadable count
+``own-reset``       reset pin of the ``m_axis_tvalid`` flop     343 unknown samples
+                    tied high
+``own-throughput``  ``m_axis_tdata[0]`` tied low                the workload run fails at the
+                                                                first output beat
+``own-throughput``  floor raised to 0.9                         0.8463 is below the floor
+``own-full-frame``  one expected pixel changed                  the bench fails at that beat
+``own-full-frame``  floor raised to 0.99                        0.9731 is below the floor
+all but the last    no final netlist                            each fails on the missing file
+==================  ==========================================  ===============================
