@@ -120,6 +120,11 @@ module ldc_tb;
   int stall_input_limit = 0;
   int throughput_floor = 0;
 
+  // least idle input cycles after an accepted beat, by beat index
+  int input_gap [int];
+  int input_gap_cycle [int];
+  int input_gaps_checked = 0;
+
   // second accepted value for the next read
   bit read_alternative_valid = 0;
   logic [31:0] read_alternative = 0;
@@ -390,6 +395,11 @@ module ldc_tb;
           read_alternative_valid = 1'b1;
           read_alternative = d;
         end
+        8'h0F: begin
+          if (int'(a) < in_accepted)
+            fail($sformatf("command %0d: input beat %0d was accepted before its gap was set", step, a));
+          input_gap[int'(a)] = int'(d);
+        end
         default: fail($sformatf("command %0d has the unknown code %02h", step, op));
       endcase
       steps_done++;
@@ -434,6 +444,8 @@ module ldc_tb;
     // a late extra beat still fails the run
     repeat (DRAIN_CYCLES) @(posedge clk);
     if (apb_completed != apb_requests) fail("an APB access is still open at the end");
+    if (input_gaps_checked != input_gap.num())
+      fail($sformatf("%0d input gaps set, %0d checked", input_gap.num(), input_gaps_checked));
 
     if (test_name == "workload") begin
       if (beats_checked == 0) fail("the workload produced no output beat");
@@ -475,7 +487,21 @@ module ldc_tb;
   always @(posedge clk) begin
     int next;
     next = in_accepted;
-    if (s_axis_tvalid && s_axis_tready) next++;
+    if (s_axis_tvalid && s_axis_tready) begin
+      next++;
+
+      // padding after an early tlast keeps s_axis_tready low
+      if (input_gap.exists(in_accepted)) input_gap_cycle[in_accepted] = cycle;
+      if (input_gap.exists(in_accepted - 1)) begin
+        if (!input_gap_cycle.exists(in_accepted - 1))
+          fail($sformatf("input beat %0d accepted without beat %0d before it", in_accepted, in_accepted - 1));
+        if (cycle - input_gap_cycle[in_accepted - 1] - 1 < input_gap[in_accepted - 1])
+          fail($sformatf("input beat %0d accepted %0d cycles after beat %0d, expected at least %0d idle cycles",
+                         in_accepted, cycle - input_gap_cycle[in_accepted - 1] - 1, in_accepted - 1,
+                         input_gap[in_accepted - 1]));
+        input_gaps_checked++;
+      end
+    end
     in_accepted <= next;
 
     if (s_axis_tvalid && !s_axis_tready) begin

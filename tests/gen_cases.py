@@ -26,6 +26,7 @@ OP_ACCESS_ASYNC = 0x0B
 OP_OUTPUT_STALL = 0x0C
 OP_THROUGHPUT_FLOOR = 0x0D
 OP_READ_ALTERNATIVE = 0x0E
+OP_INPUT_GAP = 0x0F
 
 # reset lengths cover 4 clk plus 4 apb_pclk cycles (110 ns)
 CORE_RESET_CYCLES = 18
@@ -131,6 +132,10 @@ class Case:
 
     def output_stall(self, stop, limit):
         self.command(OP_OUTPUT_STALL, stop, limit)
+
+    # the input beat sent next after beat index waits at least cycles idle cycles
+    def input_gap(self, index, cycles):
+        self.command(OP_INPUT_GAP, index, cycles)
 
     # resets
 
@@ -641,12 +646,125 @@ def crossing():
     return case
 
 
+def early_tlast(beats, position):
+    """Beats up to position, which carries TLAST before the stripe's width."""
+    data, user, _ = beats[position]
+    return beats[:position] + [(data, user, True)]
+
+
+def shear_map(rng, reach, rows):
+    """Random x displacements, and y displacements of rows[p] pixels for plane p."""
+    grid_map = {}
+    for plane in range(ldc.PLANES):
+        for j in range(ldc.GRID_ROWS):
+            for i in range(ldc.GRID_COLUMNS):
+                dx = rng.randrange(-reach, reach + 1)
+                dy = 256 * rows[plane] + rng.randrange(-100, 101)
+                grid_map[plane, i, j] = (dx, dy, rng.randrange(3000, 5600))
+    return grid_map
+
+
+def zigzag_map(rng, rows):
+    """The x displacement swings between the limits from one grid column to the next."""
+    grid_map = {}
+    for plane in range(ldc.PLANES):
+        for j in range(ldc.GRID_ROWS):
+            for i in range(ldc.GRID_COLUMNS):
+                dx = 1000 if (i + j + plane) % 2 else -1000
+                dy = 256 * rows[plane] + rng.randrange(-120, 121)
+                grid_map[plane, i, j] = (dx, dy, rng.randrange(3000, 5600))
+    return grid_map
+
+
 def counterexamples():
+    """The traces of the line-cache models' counterexamples, scaled down."""
     case = Case("counterexamples", 111)
-    config = ldc.Config.make(64, 16, 32, 8, 8, 4, center=(500, 400), k1=(1000, 0, -1000))
-    case.configure(config)
-    case.load_map(warp_map(case.rng, 500, (3500, 5000)), config.grid_points())
-    case.send(make_frame(case, config))
+    short = ldc.Config.make(16, 8, 16, 0, 8, 4, center=(10, 6), k1=(2000, -1500, 800))
+    tall = ldc.Config.make(16, 16, 16, 0, 8, 4, center=(6, 9), k1=(-1200, 900, 2500))
+    single = ldc.Config.make(16, 20, 16, 0, 8, 4, center=(4, 18), k1=(-2200, 1100, 700))
+    double = ldc.Config.make(30, 40, 16, 2, 8, 8, center=(20, 25), k1=(1500, 0, -1500), k2=(900, -700, 0))
+    records = ldc.Config.make(56, 8, 32, 8, 8, 4, center=(30, 3), k1=(800, -800, 1600))
+    wide = ldc.Config.make(384, 8, 384, 8, 64, 4, center=(190, 4), k1=(1200, -600, 2000))
+    dense = ldc.Config.make(54, 24, 22, 3, 4, 4, center=(27, 12), k1=(600, -900, 1200))
+    configs = (short, tall, single, double, records, wide, dense)
+    case.configure(short)
+    case.load_map(shear_map(case.rng, 700, (-1, 0, 1)), used_points(*configs[:5]))
+
+    # height from the output entry, 8 rows and then 16 cut in its first row
+    # The cutting TUSER is taken into the held register, so the beat after it is the one that
+    # waits for the output side to end frame 0.
+    first = make_frame(case, short)
+    case.send(first[:1])
+    case.configure(tall)
+    cut = make_frame(case, tall)[:9]
+    case.send(first[1:] + cut + make_frame(case, tall), blocking=False)
+    case.output_stall(16 + 4, len(first) + len(cut) + 1)
+    case.wait_output()
+
+    # heights 600 and 1200 scaled to 20 and 40 rows
+    case.configure(single)
+    base = len(case.inputs)
+    ahead = case.output_count()
+    frame = make_frame(case, single)
+    case.send(frame[:1])
+    case.configure(double)
+    case.send(frame[1:] + make_frame(case, double), blocking=False)
+    stop = 15 * 16 + 5
+    limit = stall_input_limit([single, double], stop)
+    assert limit == len(frame) + 4 * 16
+    case.output_stall(ahead + stop, base + limit)
+    case.wait_output()
+
+    # configuration queue, two frames cut in their first row behind a held output
+    case.configure(tall)
+    base = len(case.inputs)
+    ahead = case.output_count()
+    frame = make_frame(case, tall)
+    cuts = [make_frame(case, tall)[:6], make_frame(case, tall)[:6]]
+    case.send(frame + cuts[0] + cuts[1] + make_frame(case, tall), blocking=False)
+    case.output_stall(ahead + 13 * 16, base + len(frame) + len(cuts[0]) + 1)
+    case.wait_output()
+
+    # three stripes in the cache
+    # The record queue admits the third stripe, so the slot rule stops it at its row 3.
+    case.configure(records)
+    base = len(case.inputs)
+    ahead = case.output_count()
+    (_, width), _ = records.stripes()
+    closed = early_tlast(make_frame(case, records), 20)
+    dropped = make_frame(case, records)[21:31]
+    case.input_gap(base + len(closed) - 1, width - 21)
+    case.send(closed + dropped + make_frame(case, records), blocking=False)
+    case.output_stall(ahead + 5, base + len(closed) + len(dropped) + (records.frame_height + 3) * width)
+    case.wait_output()
+
+    # early tlast on the sixth pixel of 384, four frames in a row
+    case.configure(wide)
+    case.wait_output()
+    case.poll_idle()
+    case.load_map(shear_map(case.rng, 900, (-2, 1, 0)), used_points(wide, dense))
+    beats = []
+    gaps = []
+    for full_rows, dropped in ((3, 3), (0, 0), (0, 1), (1, 5)):
+        frame = make_frame(case, wide)
+        position = full_rows * wide.stripe_width + 5
+        beats += early_tlast(frame, position)
+        gaps.append(len(beats) - 1)
+        beats += frame[position + 1:position + 1 + dropped]
+    base = len(case.inputs)
+    for index in gaps:
+        case.input_gap(base + index, wide.stripe_width - 6)
+    case.send(beats)
+    case.wait_output()
+
+    # four words at a row end, stripe widths 1 modulo 3
+    case.write(ldc.CTRL, 1)
+    case.poll_idle()
+    case.load_map(zigzag_map(case.rng, (1, -1, 0)), dense.grid_points())
+    case.write(ldc.CTRL, 0)
+    case.configure(dense)
+    assert all(width % 3 == 1 for _, width in dense.stripes())
+    case.send(make_frame(case, dense) + make_frame(case, dense))
     case.wait_output()
     return case
 
