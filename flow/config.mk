@@ -65,3 +65,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LDC_FLOW)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# routed-timing ECO
+export LDC_ECO_SETUP_MARGIN = 0.02
+export LDC_ECO_HOLD_MARGIN = 0.05

@@ -68,8 +68,8 @@ proc fanout_tree_skip {net} {
 }
 
 # A reset copy register and its scan-mode gate stand where the tree's root
-# belongs: move a driver that is fed by a single-load register of the reset
-# synchronizer, and that register, to the centre of the first-level buffers.
+# belongs: move a driver that is fed by a register of the reset synchronizer,
+# and that register, to the centre of the first-level buffers.
 proc fanout_tree_move_root {net x y} {
   set driver NULL
   foreach iterm [$net getITerms] {
@@ -88,8 +88,9 @@ proc fanout_tree_move_root {net x y} {
     if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
       continue
     }
+    # the copy register's other load is the next scan flop
     set in_net [$iterm getNet]
-    if { [llength [$in_net getITerms]] != 2 } {
+    if { [llength [$in_net getITerms]] > 3 } {
       continue
     }
     foreach other [$in_net getITerms] {

@@ -4,15 +4,15 @@ source [file join [file dirname [info script]] floorplan.tcl]
 # once. Registers wired straight to an SRAM pin go to that SRAM's channel first.
 proc regions_rules {} {
   return {
-    r     {u_tap_r.* u_filter_r.* u_gather_r.*}
-    g     {u_tap_g.* u_filter_g.* u_gather_g.*}
-    b     {u_tap_b.* u_filter_b.* u_gather_b.*}
+    r     {u_tap_r.* u_filter_r.*}
+    g     {u_tap_g.* u_filter_g.*}
+    b     {u_tap_b.* u_filter_b.*}
     coord {u_coord.g_plane* u_coord.grid_* u_coord.tag_* u_coord.column_* u_coord.multiply_* u_coord.*_scale*
            u_coord.cell_* u_coord.access_* u_coord.walk_state* u_coord.token_weight_* u_coord.token_column*
            u_coord.token_row*}
     east  {u_axis_out.*}
     west  {u_bridge.* u_apb_reset_sync.* u_reset_sync.* u_regs.* u_axis_in.* u_writer_*
-           u_cache_ctrl.* u_coord.*}
+           u_cache_ctrl.* u_gather_* u_coord.*}
   }
 }
 
