@@ -59,6 +59,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LDC_SRAM_CLOCK_LEAD = 0.8
 export LDC_SRAM_CLOCK_WINDOW = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LDC_FLOW)/pre_global_route.tcl
