@@ -2,7 +2,7 @@
 # repair: repair on extracted wires, route the changes, extract again, and
 # keep only the rounds that gain.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds 3 -setup_margin $::env(LDC_ECO_SETUP_MARGIN) -hold_margin $::env(LDC_ECO_HOLD_MARGIN) \
+repair_routed_timing -rounds 5 -all_gains -setup_margin $::env(LDC_ECO_SETUP_MARGIN) -hold_margin $::env(LDC_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules]
 
 set report $::env(REPORTS_DIR)/5_2_eco.txt

@@ -5,7 +5,7 @@ PNR_NETLIST ?= $(PNR_ROOT)/build/synth/colyton_ldc.v
 PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
 PNR_WORK ?= $(PNR_ROOT)/build/pnr
 PNR_VARIANT ?= base
-PNR_THREADS ?= 8
+PNR_THREADS ?= 6
 
 PNR_STAGE_DIR = ihp-sg13g2/colyton_ldc/$(PNR_VARIANT)
 PNR_RESULTS = $(PNR_WORK)/results/$(PNR_STAGE_DIR)
