@@ -53,11 +53,9 @@ export POST_DETAIL_PLACE_TCL = $(LDC_FLOW)/post_detail_place.tcl
 # CTS_ARGS replaces the cluster and distance settings, so they are given again here
 export LDC_FUNC_SDC = $(LDC_ROOT)/constraints/func.sdc
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
-export PRE_CTS_TCL = $(LDC_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(LDC_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LDC_SRAM_CLOCK_LEAD = 0.8
-export LDC_SRAM_CLOCK_WINDOW = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 

@@ -67,9 +67,9 @@ proc fanout_tree_skip {net} {
   return [expr { $drivers != 1 }]
 }
 
-# A reset copy register and its scan-mode gate stand where the tree's root
-# belongs: move a driver that is fed by a register of the reset synchronizer,
-# and that register, to the centre of the first-level buffers.
+# The scan-mode gate behind a reset copy register stands where the tree's root
+# belongs, at the centre of the first-level buffers. The register itself stays
+# beside the reset synchronizer, so the reset port's own net remains short.
 proc fanout_tree_move_root {net x y} {
   set driver NULL
   foreach iterm [$net getITerms] {
@@ -77,32 +77,20 @@ proc fanout_tree_move_root {net x y} {
       set driver [$iterm getInst]
     }
   }
-  if { $driver == "NULL" || [[$driver getMaster] isBlock] } {
+  if { $driver == "NULL" || [[$driver getMaster] isBlock] || [[$driver getMaster] findMTerm CLK] != "NULL" } {
     return
-  }
-  set moved {}
-  if { [string match u_reset_sync.* [$driver getName]] } {
-    lappend moved $driver
   }
   foreach iterm [$driver getITerms] {
     if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
       continue
     }
-    # the copy register's other load is the next scan flop
-    set in_net [$iterm getNet]
-    if { [llength [$in_net getITerms]] > 3 } {
-      continue
-    }
-    foreach other [$in_net getITerms] {
-      set inst [$other getInst]
-      if { [$other isOutputSignal] && [string match u_reset_sync.* [$inst getName]] } {
-        lappend moved $inst $driver
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] && [string match u_reset_sync.* [[$other getInst] getName]] } {
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        return
       }
     }
-  }
-  foreach inst [lsort -unique $moved] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
   }
 }
 
@@ -165,7 +153,12 @@ proc fanout_tree_nets {} {
   set settings [fanout_tree_settings]
   set chosen {}
   foreach net [[ord::get_db_block] getNets] {
-    if { [llength [$net getITerms]] <= [dict get $settings min_loads] } {
+    # an input port's net crosses the die from its pin, so it gets a tree from fewer loads
+    set limit [dict get $settings min_loads]
+    if { [llength [$net getBTerms]] > 0 } {
+      set limit [dict get $settings fanout]
+    }
+    if { [llength [$net getITerms]] <= $limit } {
       continue
     }
     if { [fanout_tree_skip $net] } {
@@ -180,9 +173,30 @@ proc fanout_tree_sta_net {name} {
   return [get_nets [string map {\[ \\[ \] \\] * \\* ? \\?} $name]]
 }
 
+# An input port whose net gets a tree has its own buffer at the pin first, since
+# port buffering passes over nets that are kept whole.
+proc fanout_tree_port_buffers {} {
+  set fanout [dict get [fanout_tree_settings] fanout]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net == "NULL" || [llength [$net getITerms]] <= $fanout } {
+      continue
+    }
+    if { [fanout_tree_skip $net] } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [fanout_tree_sta_net [$net getName]] \
+      -location [list $x $y] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+  }
+}
+
 # Before global placement: the chosen nets are kept whole, so that the timed
 # placement's own buffering leaves them to the tree.
 proc fanout_tree_hold {} {
+  fanout_tree_port_buffers
   set ::fanout_tree_chosen [fanout_tree_nets]
   foreach entry $::fanout_tree_chosen {
     set_dont_touch [fanout_tree_sta_net [lindex $entry 0]]

@@ -5,8 +5,7 @@ set ::clock_tree_built 1
 source $::env(LDC_FUNC_SDC)
 estimate_parasitics -placement
 
-sram_clock_attach $::env(LDC_SRAM_CLOCK_LEAD) $::env(LDC_SRAM_CLOCK_WINDOW) 0.15 \
-  $::env(REPORTS_DIR)/4_sram_clock.txt
+sram_clock_attach $::env(LDC_SRAM_CLOCK_LEAD) 0.15 $::env(REPORTS_DIR)/4_sram_clock.txt
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_before_repair.txt
 

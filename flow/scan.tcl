@@ -165,7 +165,16 @@ proc scan_net_of {iterm name} {
 
 proc scan_connect_chain {index flops} {
   set block [ord::get_db_block]
-  set previous [scan_port_net scan_in\[$index\]]
+  # the scan input reaches its chain through a buffer of its own at the pin
+  set port [scan_port_net scan_in\[$index\]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_in_buffer_$index]
+  [$buffer findITerm A] connect $port
+  set previous [odb::dbNet_create $block scan_in_net_$index]
+  [$buffer findITerm X] connect $previous
+  set pin [[ord::get_db_block] findBTerm scan_in\[$index\]]
+  set box [$pin getBBox]
+  $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $buffer setPlacementStatus PLACED
   foreach inst $flops {
     [$inst findITerm SCD] connect $previous
     set previous [scan_net_of [$inst findITerm Q] scan_q_[$inst getId]]
