@@ -41,12 +41,28 @@ every port are ``sg13g2_buf_4`` with a load of 20 fF.
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps. TopMetal2 belongs to the
-chip, and the block has no shape on it. The chip's TopMetal2 straps must cross
-the block's TopMetal1 straps and connect to them at every crossing. The static
-IR drop budget of the block is 3% of the supply per rail, counted from those
-crossings. The chip's own drop above them comes on top of this budget and must
-be shared out at the chip level.
+The block's supply pins are vertical TopMetal1 straps, 5 um wide, with VDD and
+VSS alternating every 37.8 um (75.6 um between straps of one net). TopMetal2
+belongs to the chip, and the block has no shape on it. The chip's TopMetal2
+straps must run east to west over the block, one VDD and one VSS strap in every
+151.2 um, and connect to the block's straps of their own net at every crossing.
+The static IR drop budget of the block is 3% of the supply per rail, counted
+from those crossings, and the sign-off's drop analysis feeds each rail at
+exactly these points (generated into the sign-off configuration by
+``scripts/power_sources.py`` from the routed DEF). The chip's own drop above
+them comes on top of this budget and must be shared out at the chip level.
+
+Clocks
+------
+
+``clk`` enters at the north-west corner. Its tree is built after placement with
+leaf clusters of at most 8 sinks and a skew bound of 0.3 ns. The SRAM clock pins
+are not balanced with the registers: each is moved to the net on its own tree
+path that arrives about 0.8 ns ahead of the registers' mean, through a buffer
+beside the macro, which gives the SRAM read paths that time. Port budgets count
+from the registers' mean arrival, so the chip must present ``clk`` at the pin
+with the latency that its own tree balances against that mean. ``apb_pclk``
+has a small tree of its own near the north pins.
 
 Stream use
 ----------

@@ -359,7 +359,9 @@ last pixel only sets ERROR.
 
 The input stage starts a frame only once the output side has started every
 earlier frame, so the two-entry configuration queue never overflows. A TUSER
-pixel that comes earlier is held with ``s_axis_tready`` low. Frames that output
+pixel that comes earlier is held with ``s_axis_tready`` low. A TUSER that cuts a
+frame is taken into the input stage's held register, and the next pixel waits
+with ``s_axis_tready`` low until that frame can start. Frames that output
 nothing (a stripe 0 closed with no complete row) could otherwise start faster
 than the output side ends them.
 
@@ -406,9 +408,11 @@ cycles of ``clk`` plus 4 cycles of ``apb_pclk``, the time the bridge takes to
 see the core leave reset.
 
 Each reset must be held for at least 4 cycles of ``apb_pclk`` and 4 cycles of
-``clk`` (110 ns with both clocks at their nominal periods). That covers the
+``clk`` (105.8 ns with both clocks at their nominal periods). That covers the
 three-stage synchronizers of both domains and the return of the handshake. In
-scan shift (``scan_mode`` = 1) every internal reset is held inactive.
+scan shift (``scan_mode`` = 1) every internal reset is held inactive. The first
+stage of each reset synchronizer takes its port directly, so ``rst_n`` and
+``apb_presetn`` must be held high during scan shift.
 
 Clocking
 --------

@@ -61,10 +61,13 @@ export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LDC_FLOW)/pre_global_route.tcl
+# A few gcell edges may stay short after the congestion iterations: the detailed
+# router, whose violations sign-off counts, settles them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # routed-timing ECO
-export LDC_ECO_SETUP_MARGIN = 0.02
+export LDC_ECO_SETUP_MARGIN = 0.2
 export LDC_ECO_HOLD_MARGIN = 0.05

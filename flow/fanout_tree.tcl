@@ -188,8 +188,9 @@ proc fanout_tree_port_buffers {} {
     set box [$bterm getBBox]
     set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
     set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [fanout_tree_sta_net [$net getName]] \
-      -location [list $x $y] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [fanout_tree_sta_net [$net getName]] \
+      -location [list $x $y] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]]
+    set_dont_touch $buffer
   }
 }
 

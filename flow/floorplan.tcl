@@ -104,14 +104,14 @@ proc floorplan_geometry {die_w die_h {inset ""}} {
   foreach weight $weights channel_halo $halos {
     lappend channel_h [expr { $channel_halo + $free * $weight / double($total_weight) }]
   }
-  # Macro rows stand on the row grid, so their pins lie on the manufacturing grid
-  # and their edges on row boundaries.
+  # The grid row closes the core's north edge, and the bank rows stand on the row
+  # grid, so every SRAM pin lies on the manufacturing grid.
   set step [dict get $grid row]
   set y $cy1
   set rows {}
   set channels {}
-  set bottom [floorplan_snap_down [expr { $y - $grid_h }] $step]
-  dict set rows grid [list $bottom [expr { $bottom + $grid_h }] R0]
+  set bottom [expr { $y - $grid_h }]
+  dict set rows grid [list $bottom $y R0]
   set y $bottom
   dict set channels coord [list [expr { $y - [lindex $channel_h 0] }] $y]
   set y [expr { $y - [lindex $channel_h 0] }]
