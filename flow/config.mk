@@ -57,6 +57,9 @@ export POST_CTS_TCL = $(LDC_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LDC_SRAM_CLOCK_LEAD = 0.8
 export HOLD_SLACK_MARGIN = 0.1
+# sign-off extracts at 12% over the flow's nominal wires, so repairs keep a margin on slew and load
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.2
 
 # routing

@@ -12,3 +12,10 @@ regions_release_pin_registers
 
 # trees by place for resets, scan enable and other nets of high fanout
 fanout_tree_all $::env(REPORTS_DIR)/3_3_fanout_trees.txt
+
+# port buffers stay through the repairs, so every port keeps one
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^(input|output)[0-9]+$} [$inst getName]] } {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
