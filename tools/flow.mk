@@ -21,7 +21,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
   SDC_FILE=$(PNR_SDC) POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/eco_routed.tcl PNR_AIM=1 -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-cts pnr-grt pnr-route pnr-finish pnr-floorplan pnr-place pnr-def pnr-image pnr-congestion pnr-check pnr-times pnr-view pnr-clean
+.PHONY: pnr-final-image pnr-cts pnr-grt pnr-route pnr-finish pnr-floorplan pnr-place pnr-def pnr-image pnr-congestion pnr-check pnr-times pnr-view pnr-clean
 
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC)
 	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(PNR_OBJECTS)
@@ -79,6 +79,17 @@ pnr-congestion:
 	  > $(PNR_OBJECTS)/congestion.tcl
 	$(PNR_EXE) -no_init -threads 4 -exit $(PNR_OBJECTS)/congestion.tcl > $(PNR_LOGS)/3_congestion.log 2>&1
 	grep -A10 'Final congestion report' $(PNR_LOGS)/3_congestion.log
+
+pnr-final-image:
+	printf '%s\n' \
+	  'read_lef $(PNR_PLATFORM)/lef/sg13g2_tech.lef' \
+	  'read_lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef' \
+	  'read_lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef' \
+	  'read_lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef' \
+	  'read_def $(PNR_RESULTS)/6_final.def' \
+	  'save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $(PNR_WORK)/6_final.png' \
+	  > $(PNR_OBJECTS)/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PNR_OBJECTS)/final_picture.tcl
 
 pnr-check: pnr-def
 	python3 $(PNR_ROOT)/scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.odb.def \
