@@ -85,7 +85,7 @@ Plan review
      - The registers that drive SRAM pins take a reset that asserts on a clock
        edge.
      - bench run ``reset_core`` (grid read back after rst_n alone), crossings
-       and timing in the whole sign-off run (not run yet)
+       and timing in the whole sign-off run signoff-01
    * - 8
      - The outline was sized from the synthesized estimate. Tree, scan and repair
        add 15 to 20 percent, which puts the second revision at 73.9 percent
@@ -96,23 +96,26 @@ Plan review
        percent. The outline is fixed at RTL freeze from the routed area. Slots
        between macro backs are abutted or blocked, and utilization has its own
        definition and check.
-     - floorplan check on the placed design; outline at RTL freeze (not reached)
+     - floorplan check on the placed design; outline for the routed area at RTL
+       freeze (README, run route-02)
    * - 9
      - The side columns held over a quarter of the free core but few cells, so
        the bank channels reached 74 to 79 percent density in the base outline.
      - high
-     - The coordinate generator's arithmetic, the coordinate FIFOs and the gather
-       units' address generation, write buffers and conflict logic go into the
-       west column at each slice's height. Region contents follow the first
+     - The gather units (address generation, write buffers, conflict logic) go
+       into the west column, which the placer fills at each slice's height.
+       The coordinate generator's radial registers stay with their logic in the
+       coordinate channel, because zoning the registers alone sent about 1,700
+       nets through the channel's west end. Region contents follow the first
        synthesis.
-     - first placement, density by region (runs/)
+     - density by region in runs place-03 and route-02
    * - 10
      - Hold into the SRAM inputs failed by about 0.7 ns at the slow corner on
        about 1,500 pins, because the macros' input hold times are near 1 ns.
      - medium
      - Every SRAM clock pin is clocked about 0.8 ns early on its own branch, and
        the byte masks are tied high.
-     - hold at both corners after the clock tree (not reached yet)
+     - hold at both corners in the whole sign-off run signoff-01 (run route-02)
 
 Second review
 -------------
@@ -151,7 +154,7 @@ Second review
      - Every register that feeds an SRAM pin register takes the clock-edge
        reset too, so its paths are timed.
      - bench run ``reset_core`` (grid read back), crossing structure in the whole
-       sign-off run (not run yet)
+       sign-off run signoff-01
    * - 14
      - CTRL.HOLD belonged to the committed set, which takes effect only at a
        TUSER, so clearing HOLD needed the TUSER that HOLD was blocking.

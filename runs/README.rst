@@ -2,9 +2,9 @@ Runs
 ====
 
 One row for each run of the flow that decided something. Slacks are at the slow
-corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, before
-the clock tree, so hold is not yet judged. Each run has its record beside this
-table.
+corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty; up to
+place-03 before the clock tree, so hold is judged only from route-01 on. Each
+run has its record beside this table.
 
 ==========  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 run         commit    stage      WNS, ns     func. WNS   TNS, ns    hold      overflow  DRC  area, mm2
@@ -12,9 +12,15 @@ run         commit    stage      WNS, ns     func. WNS   TNS, ns    hold      ov
 synth-01    5d8195c   synthesis  +0.16 est.  +0.16 est.  n/a        n/a       n/a       n/a  1.697
 place-01    5d8195c   placement  -12.11      -2.28       not read   not run   23.7%     n/a  2.157
 place-02    c867ad8   placement  -10.72      -2.3        -14,103    not run   not run   n/a  2.255
+place-03    c077bbf   placement  -3.13       -3.13       -667       not run   not run   n/a  not read
+route-01    b50e475   routed     -0.409      -0.409      -26.4      met       18 edges  0    2.241
+route-02    28cf2b1   routed     -0.503      -0.503      -4.4       met       19 edges  0    2.224
 ==========  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
-"est." marks the synthesis tool's own estimate of the layout. The overflow of
+"est." marks the synthesis tool's own estimate of the layout. Routed slacks are
+the layout tool's after its ECO; sign-off reads them worse (run signoff-01).
+From place-03 on, the overflow column gives the gcell edges left short by global
+routing. The overflow of
 place-01 is the share of the die above routing capacity in a global-route probe
 that writes no database. TAPS and the cell count of each setting are in
 synth-01.
