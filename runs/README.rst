@@ -15,6 +15,7 @@ place-02    c867ad8   placement  -10.72      -2.3        -14,103    not run   no
 place-03    c077bbf   placement  -3.13       -3.13       -667       not run   not run   n/a  not read
 route-01    b50e475   routed     -0.409      -0.409      -26.4      met       18 edges  0    2.241
 route-02    28cf2b1   routed     -0.503      -0.503      -4.4       met       19 edges  0    2.224
+signoff-01  28cf2b1   sign-off   -1.129      -1.129      -48.5      -0.060    n/a       0    2.224
 ==========  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout. Routed slacks are
