@@ -2,8 +2,8 @@
 # repair: repair on extracted wires, route the changes, extract again, and
 # keep only the rounds that gain.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds 5 -all_gains -setup_margin $::env(LDC_ECO_SETUP_MARGIN) -hold_margin $::env(LDC_ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $rules] -design_args [list -cap_margin 20 -slew_margin 20]
+repair_routed_timing -rounds 5 -more_rounds -all_gains -setup_margin $::env(LDC_ECO_SETUP_MARGIN) -hold_margin $::env(LDC_ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $rules] -design_args [list -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)]
 
 set report $::env(REPORTS_DIR)/5_2_eco.txt
 report_worst_slack -max -digits 3 > $report

@@ -6,6 +6,8 @@ PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
 PNR_WORK ?= $(PNR_ROOT)/build/pnr
 PNR_VARIANT ?= base
 PNR_THREADS ?= 6
+PNR_ECO_TCL ?= $(PNR_ROOT)/tools/eco_routed.tcl
+PNR_AIM ?= 1
 
 PNR_STAGE_DIR = ihp-sg13g2/colyton_ldc/$(PNR_VARIANT)
 PNR_RESULTS = $(PNR_WORK)/results/$(PNR_STAGE_DIR)
@@ -19,7 +21,7 @@ PNR_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_WORK) FLOW_VARIANT=$(PNR_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
-  SDC_FILE=$(PNR_SDC) POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/eco_routed.tcl PNR_AIM=1 -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+  SDC_FILE=$(PNR_SDC) POST_DETAIL_ROUTE_TCL=$(PNR_ECO_TCL) PNR_AIM="$(PNR_AIM)" -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 .PHONY: pnr-final-image pnr-cts pnr-grt pnr-route pnr-finish pnr-floorplan pnr-place pnr-def pnr-image pnr-congestion pnr-check pnr-times pnr-view pnr-clean
 
@@ -103,3 +105,29 @@ pnr-view: pnr-image pnr-check pnr-times
 
 pnr-clean:
 	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(PNR_OBJECTS)
+
+# Timing ECO on sign-off's extraction: sign-off extracts the routed layout of the
+# base variant, eco_signoff.tcl repairs cells on those parasitics in the
+# variant eco, and the flow's final report and GDS steps finish that variant.
+PNR_ECO_VARIANT ?= eco
+PNR_ECO_RC = $(PNR_WORK)/eco_rc
+PNR_ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/colyton_ldc/$(PNR_ECO_VARIANT)
+PNR_ECO_MAKE = $(PNR_MAKE) FLOW_VARIANT=$(PNR_ECO_VARIANT) LDC_ECO_FROM=$(PNR_VARIANT) LDC_ECO_RC=$(PNR_ECO_RC)/parasitics
+
+.PHONY: pnr-eco pnr-eco-rc pnr-eco-signoff
+pnr-eco:
+	$(MAKE) --no-print-directory pnr-eco-rc
+	$(MAKE) --no-print-directory pnr-eco-signoff
+
+pnr-eco-rc:
+	signoff run $(PNR_ROOT)/signoff/colyton_ldc.toml --only parasitics -D pnr=$(PNR_WORK) -D variant=$(PNR_VARIANT) --out $(PNR_ECO_RC)
+	ls $(PNR_ECO_RC)/parasitics/*.spef
+
+pnr-eco-signoff:
+	rm -rf $(PNR_ECO_RESULTS) $(PNR_WORK)/reports/ihp-sg13g2/colyton_ldc/$(PNR_ECO_VARIANT) $(PNR_WORK)/logs/ihp-sg13g2/colyton_ldc/$(PNR_ECO_VARIANT)
+	mkdir -p $(PNR_ECO_RESULTS)
+	cp $(PNR_RESULTS)/6_final.sdc $(PNR_ECO_RESULTS)/6_1_fill.sdc
+	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_ECO_RESULTS)/
+	$(PNR_ECO_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/tools/eco_signoff.tcl RUN_LOG_NAME_STEM=6_0_eco_signoff
+	test -s $(PNR_ECO_RESULTS)/6_1_fill.odb
+	$(PNR_ECO_MAKE) do-6_report do-gds

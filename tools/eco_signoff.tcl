@@ -1,0 +1,135 @@
+# Timing ECO on sign-off's own extraction of the routed layout.
+#
+# The routed design of the variant LDC_ECO_FROM is timed with the parasitics that
+# sign-off extracted from it (one SPEF file for each corner, in LDC_ECO_RC), so
+# that the repair sees the maximum-RC wires of the slow corner and the minimum-RC
+# wires of the fast one. Unchanged cells keep their place and their nets their
+# wires; new, resized and moved cells are legalized, and every net that they
+# reach or whose pins changed is routed again. Hold is repaired only where an
+# end misses. The result is this variant's
+# 6_1_fill.odb, from which the flow's final report and GDS steps go on.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(LDC_ECO_FROM)/6_final.odb ../$::env(LDC_ECO_FROM)/6_final.sdc
+
+proc eco_read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    set files [glob -nocomplain [file join $::env(LDC_ECO_RC) ${corner}_*.spef]]
+    if { [llength $files] != 1 } {
+      utl::error FLW 961 "no single sign-off SPEF file for corner $corner in $::env(LDC_ECO_RC): $files"
+    }
+    read_spef -corner $corner [lindex $files 0]
+  }
+}
+
+proc eco_report {stage out} {
+  puts $out "== $stage"
+  puts $out "worst setup slack [format %.3f [worst_slack -max]]"
+  puts $out "worst hold slack [format %.3f [worst_slack -min]]"
+  puts $out "total negative setup slack [format %.3f [total_negative_slack -max]]"
+  flush $out
+}
+
+# Each instance's master and place, and each signal net's pins, to find after the
+# repair what it changed.
+proc eco_state {} {
+  set insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+eco_read_parasitics
+set report [open $::env(REPORTS_DIR)/6_0_eco_signoff.txt w]
+puts $report "sign-off parasitics from $::env(LDC_ECO_RC), routed design of variant $::env(LDC_ECO_FROM)"
+eco_report "before the repair" $report
+
+global_route -start_incremental
+remove_fillers
+lassign [eco_state] insts_before nets_before
+
+# Area is cheap here (two thirds of the core is free), so the repair may spend it;
+# cells that it does not change stay where they are.
+set_opt_config -area_per_period 30
+repair_timing -setup -setup_margin $::env(LDC_ECO_SO_SETUP_MARGIN) -skip_cell_moves -verbose
+if { [worst_slack -min] < 0 } {
+  repair_timing -hold -hold_margin 0 -hold_missed_only -verbose
+}
+eco_report "after the repair, on the old wires" $report
+
+# Only resized and new cells move: the rest are locked around legalization.
+set changed {}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $insts_before $name] || [lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName] } {
+    lappend changed $name
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets that are new, whose pins changed, or that reach a changed or moved cell
+# are routed again.
+lassign [eco_state] insts_after nets_after
+set moved {}
+dict for {name state} $insts_after {
+  if { ![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state } {
+    lappend moved $name
+  }
+}
+set dirty [dict create]
+dict for {name pins} $nets_after {
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
+    dict set dirty $name 1
+  }
+}
+set block [ord::get_db_block]
+foreach name $moved {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $report "[llength $changed] cells new or resized, [llength $moved] changed or moved, [dict size $dirty] nets routed again"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt {*}[env_var_or_empty DETAILED_ROUTE_ARGS]]
+detailed_route {*}$route_args
+# rerouted nets can break the antenna rule again
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+close $report
