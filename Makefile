@@ -33,11 +33,12 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.odb.def -j $(JOBS) --out build/signoff/early
 
 signoff: pnr-finish
+	$(MAKE) --no-print-directory pnr-eco
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # the project's own checks of the final netlist and of a full frame
-OWN_NETLIST ?= $(PNR_RESULTS)/6_final.v
+OWN_NETLIST ?= $(PNR_ECO_RESULTS)/6_final.v
 OWN_CHAINS ?= $(PNR_REPORTS)/scan_chains.txt
 OWN_CHECKS = own-scan own-reset own-throughput own-full-frame
 

@@ -22,7 +22,7 @@ export CORNERS = slow fast
 # netlist's own area, and LDC_REVISION = 2 cuts the south strip.
 export CORE_MARGIN = 30
 export LDC_SYNTH_AREA_UM2 ?=
-export LDC_AREA_GROWTH = 1.18
+export LDC_AREA_GROWTH = 1.26
 export LDC_UTILIZATION = 0.58
 export LDC_DIE_ASPECT = 1.6
 export LDC_REVISION ?= 1
@@ -31,7 +31,11 @@ export LDC_EAST_COLUMN = 100
 export LDC_MACRO_HALO = 10
 export LDC_MOUTH_WIDTH = 20
 export LDC_PIN_REACH = 20
-export LDC_CHANNEL_WEIGHTS = area
+# Channel heights follow each channel's routed cell area in run route-02: the
+# slice channels grew by 27% from synthesis (hold buffers, repair of the
+# filters), the coordinate channel by 14%, so weights taken from the
+# synthesized netlist left the slice channels 72% full and their routes long.
+export LDC_CHANNEL_WEIGHTS = 580127 302294 297346 294278
 export PRE_FLOORPLAN_TCL = $(LDC_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LDC_FLOW)/post_floorplan.tcl
 export IO_CONSTRAINTS = $(LDC_FLOW)/pins.tcl
@@ -74,3 +78,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # routed-timing ECO
 export LDC_ECO_SETUP_MARGIN = 0.2
 export LDC_ECO_HOLD_MARGIN = 0.05
+# sign-off-extraction ECO: setup slack that the resizing aims to keep in hand
+export LDC_ECO_SO_SETUP_MARGIN = 0.05

@@ -173,6 +173,17 @@ proc fanout_tree_sta_net {name} {
   return [get_nets [string map {\[ \\[ \] \\] * \\* ? \\?} $name]]
 }
 
+# A buffer of the given cell at an input port's pin, kept through the repairs.
+proc fanout_tree_pin_buffer {bterm cell} {
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set buffer [insert_buffer -buffer_cell $cell -net [fanout_tree_sta_net [$net getName]] \
+    -location [list $x $y] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]]
+  set_dont_touch $buffer
+}
+
 # An input port whose net gets a tree has its own buffer at the pin first, since
 # port buffering passes over nets that are kept whole.
 proc fanout_tree_port_buffers {} {
@@ -185,13 +196,36 @@ proc fanout_tree_port_buffers {} {
     if { [fanout_tree_skip $net] } {
       continue
     }
-    set box [$bterm getBBox]
-    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-    set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [fanout_tree_sta_net [$net getName]] \
-      -location [list $x $y] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]]
-    set_dont_touch $buffer
+    fanout_tree_pin_buffer $bterm sg13g2_buf_4
   }
+}
+
+# After port buffering: an input port that still meets logic, because port
+# buffering passed over its net, gets a buffer at its pin, so that every port
+# sees one cell of known load.
+proc fanout_tree_unbuffered_inputs {} {
+  set added 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net == "NULL" || [llength [$net getITerms]] == 0 } {
+      continue
+    }
+    if { [fanout_tree_skip $net] } {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if { ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+        set bare 1
+      }
+    }
+    if { !$bare } {
+      continue
+    }
+    fanout_tree_pin_buffer $bterm sg13g2_buf_2
+    incr added
+  }
+  utl::info FLW 944 "$added input ports given a buffer at the pin after port buffering"
 }
 
 # Before global placement: the chosen nets are kept whole, so that the timed

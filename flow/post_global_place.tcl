@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] fanout_tree.tcl]
 
 fanout_tree_release
+fanout_tree_unbuffered_inputs
 scan_stitch
 regions_report $::env(REPORTS_DIR)/3_3_region_density.txt
 

@@ -11,7 +11,10 @@ from pathlib import Path
 
 # targets
 UTILIZATION = 0.58
-AREA_GROWTH = 1.18
+# Growth from the synthesized to the placed cell area with scan, trees and
+# repair, about 26 percent on run route-02: the outline fixed at RTL freeze.
+# The plan's first estimate was 1.18.
+AREA_GROWTH = 1.26
 ASPECT = 1.6
 CORE_INSET = 30.0
 EAST_COLUMN = 100.0
