@@ -11,6 +11,7 @@ from pathlib import Path
 
 # targets
 UTILIZATION = 0.58
+REVISION_UTILIZATION = 0.66
 # Growth from the synthesized to the placed cell area with scan, trees and
 # repair, about 26 percent on run route-02: the outline fixed at RTL freeze.
 # The plan's first estimate was 1.18.
@@ -390,9 +391,12 @@ def check_utilization(results, design, masters, core, plan, layout):
                       f"{100 * planned:.1f}% ({plan['synth_area_um2'] / 1e6:.3f} mm2 synthesized, free core "
                       f"{free / 1e6:.3f} mm2)")
     else:
-        results.check("utilization: planned final cells at most 66% in the second revision", planned <= 0.66,
+        results.check("utilization: planned final cells at most 66% in the second revision",
+                      planned <= REVISION_UTILIZATION,
                       f"{100 * planned:.1f}%")
-    results.check("utilization: placed cells within the target", cells / free <= UTILIZATION,
+    # the second revision's limit is 66% after the strip
+    target = UTILIZATION if int(plan["revision"]) == 1 else REVISION_UTILIZATION
+    results.check("utilization: placed cells within the target", cells / free <= target,
                   f"{100 * cells / free:.1f}% ({cells / 1e6:.3f} mm2 of cells)")
     west = layout["field"][0] - HALO - core[0]
     east = core[2] - layout["field"][1] - HALO
@@ -436,9 +440,13 @@ def check_pins(results, design, core, plan, layout):
     boxes = layout["boxes"]
     g_top, g_bottom = boxes["bank_g0"][1], boxes["bank_g5"][3]
     m_axis = [design["pins"][n]["y"] for n in sides if n.startswith("m_axis_")]
-    results.check("pins: m_axis at the height of slice G's channel",
-                  bool(m_axis) and all(g_bottom <= y <= g_top for y in m_axis),
-                  f"{min(m_axis, default=0):.1f} to {max(m_axis, default=0):.1f} um against {g_bottom:.1f} to {g_top:.1f}")
+    # In the second revision the pins keep the base die's places while the
+    # slices move down, so this holds in the base revision only.
+    if int(plan["revision"]) == 1:
+        results.check("pins: m_axis at the height of slice G's channel",
+                      bool(m_axis) and all(g_bottom <= y <= g_top for y in m_axis),
+                      f"{min(m_axis, default=0):.1f} to {max(m_axis, default=0):.1f} um against "
+                      f"{g_bottom:.1f} to {g_top:.1f}")
     layers = {l for n in sides for l in design["pins"][n]["layers"]}
     results.check("pins: on Metal2 and Metal3", layers <= PIN_LAYERS, ", ".join(sorted(layers)))
 
