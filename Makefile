@@ -1,6 +1,8 @@
 SHELL = /bin/bash
 SIGNOFF_CONFIG = signoff/colyton_ldc.toml
 JOBS ?= 4
+# --record on the command line renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: all bench bench-4state model-check test place early signoff
 .PHONY: own-checks own-scan own-reset own-throughput own-full-frame
@@ -34,7 +36,7 @@ early: place
 
 signoff: pnr-finish
 	$(MAKE) --no-print-directory pnr-eco
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # the project's own checks of the final netlist and of a full frame

@@ -179,8 +179,10 @@ proc fanout_tree_pin_buffer {bterm cell} {
   set box [$bterm getBBox]
   set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
   set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  # a bus bit's brackets would sit inside the name, where parasitics lose it
+  set name port_[regsub -all {[][]} [$bterm getName] _]
   set buffer [insert_buffer -buffer_cell $cell -net [fanout_tree_sta_net [$net getName]] \
-    -location [list $x $y] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]]
+    -location [list $x $y] -buffer_name $name -net_name $name]
   set_dont_touch $buffer
 }
 
