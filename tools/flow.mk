@@ -131,3 +131,21 @@ pnr-eco-signoff:
 	$(PNR_ECO_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/tools/eco_signoff.tcl RUN_LOG_NAME_STEM=6_0_eco_signoff
 	test -s $(PNR_ECO_RESULTS)/6_1_fill.odb
 	$(PNR_ECO_MAKE) do-6_report do-gds
+
+# Abstracts of the final (eco) variant: a LEF and one Liberty timing view for
+# each corner, each corner in a session of its own, so that no view takes
+# another corner's delays, and from an SDC without the ports' driving cells,
+# which would otherwise enter every arc of the view.
+PNR_ABSTRACT_CORNERS = slow typ fast
+
+.PHONY: pnr-abstract
+pnr-abstract:
+	cp $(PNR_ECO_RESULTS)/6_final.odb $(PNR_ECO_RESULTS)/7_abstract.odb
+	cp $(PNR_ECO_RESULTS)/6_final.spef $(PNR_ECO_RESULTS)/7_abstract.spef
+	grep -v '^ *set_driving_cell' $(PNR_ECO_RESULTS)/6_1_fill.sdc > $(PNR_ECO_RESULTS)/7_abstract.sdc
+	for corner in $(PNR_ABSTRACT_CORNERS); do \
+	  $(PNR_ECO_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_abstract CORNERS=$$corner || exit 1; \
+	  test -s $(PNR_ECO_RESULTS)/colyton_ldc_$$corner.lib || exit 1; \
+	done
+	test -s $(PNR_ECO_RESULTS)/colyton_ldc.lef
+	rm -f $(PNR_ECO_RESULTS)/7_abstract.odb $(PNR_ECO_RESULTS)/7_abstract.spef
