@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] port_clock.tcl]
 
 # timing with the built tree, port budgets at the registers' mean arrival
 set ::clock_tree_built 1
@@ -6,6 +7,8 @@ source $::env(LDC_FUNC_SDC)
 estimate_parasitics -placement
 
 sram_clock_attach $::env(LDC_SRAM_CLOCK_LEAD) 0.15 $::env(REPORTS_DIR)/4_sram_clock.txt
+estimate_parasitics -placement
+port_clock_pull $::env(LDC_PORT_CLOCK_WINDOW) $::env(REPORTS_DIR)/4_port_clock.txt
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_before_repair.txt
 

@@ -1,0 +1,125 @@
+# Registers on the pixel ports must clock within 0.5 ns of the registers' mean
+# arrival. The tree builder clusters them with distant sinks, so a late one
+# moves up its own path to the first net of the same polarity that arrives
+# near the mean and has room for one more load.
+
+proc port_clock_is_register {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+# registers reached from the pixel ports through logic alone
+proc port_clock_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { ![regexp {^(s_axis_|m_axis_)} $name] || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    if { [$bterm getIoType] eq "INPUT" } {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+  while { [llength $forward] > 0 } {
+    set net [lindex $forward 0]
+    set forward [lrange $forward 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || [dict exists $seen [$inst getName]] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if { [port_clock_is_register $inst] } {
+        dict set found [$inst getName] 1
+      } elseif { ![[$inst getMaster] isBlock] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while { [llength $backward] > 0 } {
+    set net [lindex $backward 0]
+    set backward [lrange $backward 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isOutputSignal] || [dict exists $seen [$inst getName]] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if { [port_clock_is_register $inst] } {
+        dict set found [$inst getName] 1
+      } elseif { ![[$inst getMaster] isBlock] } {
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+            lappend backward [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc port_clock_pull {window report} {
+  set block [ord::get_db_block]
+  set mean [sram_clock_register_latency]
+  set out [open $report w]
+  puts $out [format "register mean latency %.3f ns, window %.3f ns" $mean $window]
+  set moved 0
+  foreach name [port_clock_registers] {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || [$inst findITerm CLK] == "NULL" } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set arrival [sram_clock_arrival $clock_pin]
+    if { $arrival eq "" || $arrival <= $mean + $window } {
+      continue
+    }
+
+    # walk up the tree, counting inverters since the leaf
+    set net [$clock_pin getNet]
+    set inverters 0
+    set tap NULL
+    while { 1 } {
+      set driver [sram_clock_driver $net]
+      if { $driver == "NULL" } {
+        break
+      }
+      set cell [[$driver getInst] getMaster]
+      if { ![string match sg13g2_buf* [$cell getName]] && ![string match sg13g2_inv* [$cell getName]] } {
+        break
+      }
+      if { [string match sg13g2_inv* [$cell getName]] } {
+        incr inverters
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set upper [sram_clock_driver $net]
+      if { $upper != "NULL" && $inverters % 2 == 0 && [llength [$net getITerms]] <= 8
+           && [sram_clock_arrival $upper] <= $mean } {
+        set tap $net
+        break
+      }
+    }
+    if { $tap == "NULL" } {
+      puts $out [format "%s %.3f ns: no earlier net on its path" $name $arrival]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    incr moved
+    puts $out [format "%s leaf %.3f ns, tap %s %.3f ns" $name $arrival [$tap getName] \
+      [sram_clock_arrival [sram_clock_driver $tap]]]
+  }
+  puts $out "$moved registers moved"
+  close $out
+}
