@@ -92,12 +92,13 @@ Plan review
        against its limit of 66, and the slots between macro backs were counted
        as free.
      - high
-     - The trial die comes from the first synthesis's area plus 18 percent at 58
-       percent. The outline is fixed at RTL freeze from the routed area. Slots
-       between macro backs are abutted or blocked, and utilization has its own
-       definition and check.
-     - floorplan check on the placed design; outline for the routed area at RTL
-       freeze (README, run route-02)
+     - The trial die came from the first synthesis's area plus 18 percent at 58
+       percent. At RTL freeze the outline follows the measured growth of 26
+       percent: 3134.88 x 1961.82 um, with channel heights by each channel's
+       routed cell area. Slots between macro backs are abutted or blocked, and
+       utilization has its own definition and check.
+     - floorplan check on the placed design: 56.8 percent in the base outline
+       (run route-03), 63.0 percent in the second revision (run rev2-place-01)
    * - 9
      - The side columns held over a quarter of the free core but few cells, so
        the bank channels reached 74 to 79 percent density in the base outline.
@@ -108,14 +109,16 @@ Plan review
        coordinate channel, because zoning the registers alone sent about 1,700
        nets through the channel's west end. Region contents follow the first
        synthesis.
-     - density by region in runs place-03 and route-02
+     - density by region in runs place-03 and route-02; slice channels at 72
+       percent of their rows in route-02 sent about 170 long nets round the
+       macro rows, which channel heights by routed area cured (run route-03)
    * - 10
      - Hold into the SRAM inputs failed by about 0.7 ns at the slow corner on
        about 1,500 pins, because the macros' input hold times are near 1 ns.
      - medium
      - Every SRAM clock pin is clocked about 0.8 ns early on its own branch, and
        the byte masks are tied high.
-     - hold at both corners in the whole sign-off run signoff-01 (run route-02)
+     - hold at both corners in the whole sign-off runs signoff-01 (run route-02) and signoff-03 (+0.075 ns)
 
 Second review
 -------------

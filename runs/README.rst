@@ -16,9 +16,15 @@ place-03    c077bbf   placement  -3.13       -3.13       -667       not run   no
 route-01    b50e475   routed     -0.409      -0.409      -26.4      met       18 edges  0    2.241
 route-02    28cf2b1   routed     -0.503      -0.503      -4.4       met       19 edges  0    2.224
 signoff-01  28cf2b1   sign-off   -1.129      -1.129      -48.5      -0.060    n/a       0    2.224
+route-03    1f0ce7b   routed     +0.092      +0.092      0          met       0 edges   0    2.140 pl.
+eco-01      1f0ce7b   sign-off   +0.039      +0.039      0          +0.071    n/a       0    n/a
+signoff-02  8384489   sign-off   +0.039      +0.039      0          +0.071    n/a       0    2.311
+signoff-03  48b1e1e   sign-off   -0.206      -0.206      -0.99      +0.075    n/a       0    2.244
 ==========  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
-"est." marks the synthesis tool's own estimate of the layout. Routed slacks are
+"est." marks the synthesis tool's own estimate of the layout; "pl." the placed
+cell area of the floorplan check. Sign-off rows give sign-off's own figures;
+eco-01 was judged with ``--only slack,electrical``. Routed slacks are
 the layout tool's after its ECO; sign-off reads them worse (run signoff-01).
 From place-03 on, the overflow column gives the gcell edges left short by global
 routing. The overflow of

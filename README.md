@@ -8,30 +8,35 @@ and sends the corrected stream on. It is one flat block in IHP SG13G2 at 155 MHz
 with 18 line-cache SRAMs (256x64) and 3 grid SRAMs (256x48), programmed over
 APB3.
 
-![routed design, run route-02](runs/route-02.png)
+![routed design after the ECO, run signoff-03](runs/signoff-03.png)
 
-The design is not signed off. It is routed to GDS on its designed floorplan,
-and the whole sign-off run (signoff-01) ends SIGNOFF FAIL: 25 checks pass, and rtl, slack, electrical and record fail, with mutants open; the misses are
-listed below, each with a row in `signoff/pending`.
+The design is not signed off. It is routed to GDS on its designed floorplan
+and repaired by an ECO on sign-off's own extraction. Sign-off run signoff-02
+(commit 8384489) met setup, hold and every electrical limit and failed only
+the port-register clock window, by 0.021 ns. With that fixed (commit 48b1e1e),
+run signoff-03 passes 26 checks, clocks among them, and fails setup by
+0.206 ns on 24 endpoints and the slew limit on 2 pins, with mutants open.
+Each miss has a row in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 6.4516 ns at slow, 1.08 V, 125 C | setup -1.13 ns on 229 endpoints at sign-off (open); +0.339 ns after the clock tree and its repair | 28cf2b1, route-02 and signoff-01 |
-| hold | met at every corner | -0.060 ns on 15 endpoints at the fast corner (open) | 28cf2b1, signoff-01 |
+| core clock | 6.4516 ns at slow, 1.08 V, 125 C | setup -0.206 ns on 24 endpoints at sign-off (open); +0.039 ns in signoff-02 | 48b1e1e, signoff-03; 8384489, signoff-02 |
+| hold | met at every corner | +0.075 ns | 48b1e1e, signoff-03 |
+| port-register clock window | within 0.5 ns of the mean | met (clocks check) | 48b1e1e, signoff-03 |
 | sustained throughput, 3-pixel map | at least 0.8 pixel per cycle | 0.8463 (RTL), 0.8463 (final netlist) | 2a6971d, bench workload and own-throughput |
 | full 1920x1200 frame | at least 0.8 pixel per cycle | 0.9731 (RTL) | 2a6971d, own-full-frame |
 | throughput without bank conflicts | one pixel per cycle | 0.9701 (RTL, coordinate generator's row and cell cycles included) | 36a966a, bench identity |
 | window to east output latency | at most 12 cycles | 10 cycles, checked by an RTL assertion | 36a966a, every bench run |
 | planned size | about 105,000 cells | 106,237 without buffers (TAPS = 4) | 5d8195c, synth-01 |
-| utilization, base outline | 58% | 60.6% after placement (open) | 28cf2b1, route-02 |
-| utilization, second revision | at most 66% | not built; 64.1% proposed (below) | |
-| static IR drop | at most 3% per rail | 0.09% (VDD), 0.05% (VSS) at 132.6 mW, fed at the chip's TopMetal2 crossings every 151.2 um | 28cf2b1, signoff-01 |
-| signal layers | Metal1 to Metal5 | held by the floorplan check and sign-off's routing check | 28cf2b1, signoff-01 |
-| pins | none on the south edge or in the south 6% | held by the floorplan check | 28cf2b1, route-02 |
-| coverage | 90% of lines and branches | 99.0% lines, 97.4% branches | eadfe3b, signoff-01 |
-| mutants | 26 of 30, 14 of 20 in control | 21 of 30 (open), 18 of 20 | eadfe3b, signoff-01 |
+| utilization, base outline | 58% | 56.8% after placement (planned 57.9%) | 1f0ce7b, route-03 |
+| utilization, second revision | at most 66% | 63.0% after placement (planned 64.2%); not routed clean | 6120884, rev2-place-01 |
+| static IR drop | at most 3% per rail | passed at 131.0 mW, fed at the chip's TopMetal2 crossings every 151.2 um (520 VDD and 492 VSS points) | 48b1e1e, signoff-03 |
+| signal layers | Metal1 to Metal5 | held by the floorplan check and sign-off's routing check | 48b1e1e, signoff-03 |
+| pins | none on the south edge or in the south 6% | held by the floorplan check | 1f0ce7b, route-03 |
+| coverage | 90% of lines and branches | passed | 48b1e1e, signoff-03 |
+| mutants | 26 of 30, 14 of 20 in control | 21 of 30 (open), 18 of 20 | 48b1e1e, signoff-03 |
 
 ## RTL freeze
 
@@ -39,12 +44,12 @@ The RTL is frozen at commit c867ad8, the last commit that changed `rtl/`. Later
 RTL changes need a reason from a report, a review or a failing test, given in
 the commit.
 
-The routed design of run route-02 has 2.224 mm2 of standard cells (taps,
-trees, scan and repair included; 4.114 mm2 with the SRAMs). At 58% of the free
-core this needs a core of about 3082 x 1926 um, a die of about 3142 x 1986 um at
-1.6:1, against 3069 x 1920 um now. The second revision, 6% shorter, would then
-hold the same cells at about 64.1% of its free core (limit 66%). The outline is
-proposed, not yet built.
+The outline follows the measured growth from synthesis to placement (1.26):
+a die of 3134.88 x 1961.82 um at 1.6:1 (run route-03, commit 1f0ce7b), with
+2.140 mm2 of placed standard cells at 56.8% of the free core. Sign-off counts
+2.244 mm2 of cells in the final layout of signoff-03 (taps, trees, scan, repair
+and ECO included). The second revision, 6% shorter, places the same cells at
+63.0% of its free core (limit 66%).
 
 ## Closed and open
 
@@ -59,23 +64,26 @@ with no router violation, antennas, GDS, and the project's own checks (scan
 shift through every chain, four-state reset, throughput on the final netlist,
 a full frame on the RTL; doc/own_checks.rst).
 
+Also closed: the ECO on sign-off's own extraction (`make pnr-eco`), the rtl
+check (array registers listed as recoded, proved by the equivalence check),
+the routed netlist's equivalence to the RTL (`make eqcheck` with
+`EQCHECK_NETLIST`, exit 0 on run eco-01), abstracts (`make pnr-abstract`: LEF
+and one Liberty view a corner, tried on run eco-01).
+
 Open, each with its figure in `signoff/pending` or in runs/:
 
-- routed setup and hold, and slew and load limits on the same nets: the
-  filters' multiplier nets run 1 to 1.5 mm along the slice channels and read
-  about 0.6 ns slower at sign-off's extraction than in the layout tool (next: a
-  pipeline stage in the filter's product tree, or a compact filter zone);
-- sign-off's rtl check pairs registers by name and leaves 5,061 registers of
-  arrays unpaired; the equivalence check of the synthesized netlist and
-  sign-off's equiv check of the final one stand in until the array registers
-  keep their names;
-- `runs/signoff.csv` (the record check) is written once timing is met;
-- utilization 60.6% against 58%: scan, trees and repair add about 26% to the
-  synthesized area, not the planned 18%; the outline above is proposed;
+- setup -0.206 ns on 24 filter endpoints and 2 slew pins on a fanout tree in
+  signoff-03: the ECO on sign-off's extraction stopped early on that layout
+  (next: repair_design and a second setup round at a higher area price);
 - mutants: 21 of 30 caught; the survivors and why no port rule reaches them are
   in `signoff/pending`;
-- the second revision, the hand-off views (LEF, Liberty) and the equivalence
-  check of the routed netlist have not been run;
+- the second revision: placed at 63.0%, but its routing did not close (859
+  gcell edges short after global routing, about 1,200 router violations left);
+- `runs/signoff.csv` holds signoff-03's figures, a failing run;
+- CI (`.ci/run`) gained the ECO, a router check after it and the routed
+  netlist's equivalence, and has not been run since;
+- about 120 nets over 800 um are still routed at more than twice their half
+  perimeter; none of them is late in the layout tool's view;
 - the clock trunk down the west column is not built as a placed trunk with one
   tap per band: the tree builder builds the whole core clock tree from the
   north-west pin.
@@ -95,8 +103,9 @@ The test command, which CI runs with the rest of `.ci/run`:
 
     signoff run signoff/colyton_ldc.toml --only lock,design,bench,coverage,mutants
 
-`make signoff` builds the layout to GDS, runs the whole sign-off and then the
-project's own checks (`make own-checks`). Other targets: `make bench` (the
+`make signoff` builds the layout to GDS, runs the ECO on sign-off's extraction
+(`make pnr-eco`), the whole sign-off on that variant and then the project's own
+checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Other targets: `make bench` (the
 twelve runs in Verilator), `make bench-4state`, `make model`, `make synth`,
 `make eqcheck`, `make place`, `make early`, `make pnr-finish`,
 `make pnr-check`.
