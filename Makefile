@@ -34,7 +34,7 @@ place: synth pnr-place pnr-view
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.odb.def -j $(JOBS) --out build/signoff/early
 
-signoff: pnr-finish
+signoff: synth pnr-finish
 	$(MAKE) --no-print-directory pnr-eco
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
