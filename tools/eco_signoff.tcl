@@ -50,6 +50,9 @@ proc eco_state {} {
   return [list $insts $nets]
 }
 
+# the repair's wire model for the nets that it changes; sign-off's parasitics
+# replace it on every routed net
+estimate_parasitics -placement
 eco_read_parasitics
 set report [open $::env(REPORTS_DIR)/6_0_eco_signoff.txt w]
 puts $report "sign-off parasitics from $::env(LDC_ECO_RC), routed design of variant $::env(LDC_ECO_FROM)"
@@ -62,6 +65,22 @@ lassign [eco_state] insts_before nets_before
 # Area is cheap here (two thirds of the core is free), so the repair may spend it;
 # cells that it does not change stay where they are.
 set_opt_config -area_per_period 30
+repair_timing -setup -setup_margin $::env(LDC_ECO_SO_SETUP_MARGIN) -skip_cell_moves -verbose
+eco_report "after setup repair" $report
+
+# The buffers of the high-fanout trees are kept whole through the flow, which
+# also keeps their sizes; here they may be resized for slew and load.
+set tree_buffers [get_cells -quiet fanout_tree_*]
+if { [llength $tree_buffers] > 0 } {
+  unset_dont_touch $tree_buffers
+}
+repair_design -slew_margin $::env(LDC_ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set tree_buffers [get_cells -quiet fanout_tree_*]
+if { [llength $tree_buffers] > 0 } {
+  set_dont_touch $tree_buffers
+}
+eco_report "after slew and load repair" $report
+
 repair_timing -setup -setup_margin $::env(LDC_ECO_SO_SETUP_MARGIN) -skip_cell_moves -verbose
 if { [worst_slack -min] < 0 } {
   repair_timing -hold -hold_margin 0 -hold_missed_only -verbose

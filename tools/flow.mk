@@ -106,31 +106,44 @@ pnr-view: pnr-image pnr-check pnr-times
 pnr-clean:
 	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(PNR_OBJECTS)
 
-# Timing ECO on sign-off's extraction: sign-off extracts the routed layout of the
-# base variant, eco_signoff.tcl repairs cells on those parasitics in the
-# variant eco, and the flow's final report and GDS steps finish that variant.
+# Timing ECO on sign-off's extraction, in two rounds: sign-off extracts the
+# routed layout, eco_signoff.tcl repairs cells on those parasitics in a new
+# variant, and the flow's final report and GDS steps finish it. The second round
+# starts from the first one's routed result, so that it sees the real wires of
+# the first round's changes. Sign-off judges the last variant.
+PNR_ECO_FIRST ?= eco1
 PNR_ECO_VARIANT ?= eco
-PNR_ECO_RC = $(PNR_WORK)/eco_rc
+PNR_ECO_FROM ?= $(PNR_VARIANT)
+PNR_ECO_TO ?= $(PNR_ECO_VARIANT)
+PNR_ECO_RC = $(PNR_WORK)/rc_$(PNR_ECO_FROM)
 PNR_ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/colyton_ldc/$(PNR_ECO_VARIANT)
-PNR_ECO_MAKE = $(PNR_MAKE) FLOW_VARIANT=$(PNR_ECO_VARIANT) LDC_ECO_FROM=$(PNR_VARIANT) LDC_ECO_RC=$(PNR_ECO_RC)/parasitics
+PNR_ECO_TO_DIRS = $(addsuffix /ihp-sg13g2/colyton_ldc/$(PNR_ECO_TO),$(addprefix $(PNR_WORK)/,results reports logs objects))
+PNR_ECO_TO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/colyton_ldc/$(PNR_ECO_TO)
+PNR_ECO_FROM_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/colyton_ldc/$(PNR_ECO_FROM)
+PNR_ECO_MAKE = $(PNR_MAKE) FLOW_VARIANT=$(PNR_ECO_TO) LDC_ECO_FROM=$(PNR_ECO_FROM) LDC_ECO_RC=$(PNR_ECO_RC)/parasitics
 
-.PHONY: pnr-eco pnr-eco-rc pnr-eco-signoff
+.PHONY: pnr-eco pnr-eco-rc pnr-eco-signoff pnr-eco-round
 pnr-eco:
+	$(MAKE) --no-print-directory pnr-eco-round PNR_ECO_FROM=$(PNR_VARIANT) PNR_ECO_TO=$(PNR_ECO_FIRST)
+	$(MAKE) --no-print-directory pnr-eco-round PNR_ECO_FROM=$(PNR_ECO_FIRST) PNR_ECO_TO=$(PNR_ECO_VARIANT)
+
+pnr-eco-round:
 	$(MAKE) --no-print-directory pnr-eco-rc
 	$(MAKE) --no-print-directory pnr-eco-signoff
 
 pnr-eco-rc:
-	signoff run $(PNR_ROOT)/signoff/colyton_ldc.toml --only parasitics -D pnr=$(PNR_WORK) -D variant=$(PNR_VARIANT) --out $(PNR_ECO_RC)
+	signoff run $(PNR_ROOT)/signoff/colyton_ldc.toml --only parasitics -D pnr=$(PNR_WORK) -D variant=$(PNR_ECO_FROM) --out $(PNR_ECO_RC)
 	ls $(PNR_ECO_RC)/parasitics/*.spef
 
 pnr-eco-signoff:
-	rm -rf $(PNR_ECO_RESULTS) $(PNR_WORK)/reports/ihp-sg13g2/colyton_ldc/$(PNR_ECO_VARIANT) $(PNR_WORK)/logs/ihp-sg13g2/colyton_ldc/$(PNR_ECO_VARIANT)
-	mkdir -p $(PNR_ECO_RESULTS)
-	cp $(PNR_RESULTS)/6_final.sdc $(PNR_ECO_RESULTS)/6_1_fill.sdc
-	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_ECO_RESULTS)/
+	rm -rf $(PNR_ECO_TO_DIRS)
+	mkdir -p $(PNR_ECO_TO_RESULTS)
+	cp $(PNR_ECO_FROM_RESULTS)/6_final.sdc $(PNR_ECO_TO_RESULTS)/6_1_fill.sdc
+	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_ECO_TO_RESULTS)/
 	$(PNR_ECO_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/tools/eco_signoff.tcl RUN_LOG_NAME_STEM=6_0_eco_signoff
-	test -s $(PNR_ECO_RESULTS)/6_1_fill.odb
+	test -s $(PNR_ECO_TO_RESULTS)/6_1_fill.odb
 	$(PNR_ECO_MAKE) do-6_report do-gds
+	cp $(PNR_ECO_TO_RESULTS)/6_1_fill.sdc $(PNR_ECO_TO_RESULTS)/6_final.sdc
 
 # Abstracts of the final (eco) variant: a LEF and one Liberty timing view for
 # each corner, each corner in a session of its own, so that no view takes
