@@ -82,3 +82,7 @@ export LDC_ECO_SETUP_MARGIN = 0.2
 export LDC_ECO_HOLD_MARGIN = 0.05
 # sign-off-extraction ECO: setup slack that the resizing aims to keep in hand
 export LDC_ECO_SO_SETUP_MARGIN = 0.05
+
+# sign-off reads the far end of a 2 mm tree net 30% slower than the ECO's timer
+# (2.57 ns against 1.98), so that ECO repairs slew with a wider margin
+export LDC_ECO_SLEW_MARGIN = 40
