@@ -50,9 +50,11 @@ proc eco_state {} {
   return [list $insts $nets]
 }
 
-# the repair's wire model for the nets that it changes; sign-off's parasitics
-# replace it on every routed net
-estimate_parasitics -placement
+# Nets that the repair creates or splits are timed on global-route estimates,
+# since placement estimates gave them no wire at all (an inverter of a new
+# 127 fF net looked unloaded, and the round lost 0.07 ns once routed).
+# Sign-off's parasitics then replace the estimates on every routed net.
+estimate_parasitics -global_routing
 eco_read_parasitics
 set report [open $::env(REPORTS_DIR)/6_0_eco_signoff.txt w]
 puts $report "sign-off parasitics from $::env(LDC_ECO_RC), routed design of variant $::env(LDC_ECO_FROM)"

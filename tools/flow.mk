@@ -106,12 +106,13 @@ pnr-view: pnr-image pnr-check pnr-times
 pnr-clean:
 	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(PNR_OBJECTS)
 
-# Timing ECO on sign-off's extraction, in two rounds: sign-off extracts the
+# Timing ECO on sign-off's extraction, in three rounds: sign-off extracts the
 # routed layout, eco_signoff.tcl repairs cells on those parasitics in a new
-# variant, and the flow's final report and GDS steps finish it. The second round
-# starts from the first one's routed result, so that it sees the real wires of
-# the first round's changes. Sign-off judges the last variant.
+# variant, and the flow's final report and GDS steps finish it. Each later round
+# starts from the one before's routed result, so that it sees the real wires of
+# the earlier changes. Sign-off judges the last variant.
 PNR_ECO_FIRST ?= eco1
+PNR_ECO_SECOND ?= eco2
 PNR_ECO_VARIANT ?= eco
 PNR_ECO_FROM ?= $(PNR_VARIANT)
 PNR_ECO_TO ?= $(PNR_ECO_VARIANT)
@@ -125,7 +126,8 @@ PNR_ECO_MAKE = $(PNR_MAKE) FLOW_VARIANT=$(PNR_ECO_TO) LDC_ECO_FROM=$(PNR_ECO_FRO
 .PHONY: pnr-eco pnr-eco-rc pnr-eco-signoff pnr-eco-round
 pnr-eco:
 	$(MAKE) --no-print-directory pnr-eco-round PNR_ECO_FROM=$(PNR_VARIANT) PNR_ECO_TO=$(PNR_ECO_FIRST)
-	$(MAKE) --no-print-directory pnr-eco-round PNR_ECO_FROM=$(PNR_ECO_FIRST) PNR_ECO_TO=$(PNR_ECO_VARIANT)
+	$(MAKE) --no-print-directory pnr-eco-round PNR_ECO_FROM=$(PNR_ECO_FIRST) PNR_ECO_TO=$(PNR_ECO_SECOND)
+	$(MAKE) --no-print-directory pnr-eco-round PNR_ECO_FROM=$(PNR_ECO_SECOND) PNR_ECO_TO=$(PNR_ECO_VARIANT)
 
 pnr-eco-round:
 	$(MAKE) --no-print-directory pnr-eco-rc
