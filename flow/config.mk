@@ -81,7 +81,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export LDC_ECO_SETUP_MARGIN = 0.2
 export LDC_ECO_HOLD_MARGIN = 0.05
 # sign-off-extraction ECO: setup slack that the resizing aims to keep in hand
-export LDC_ECO_SO_SETUP_MARGIN = 0.05
+export LDC_ECO_SO_SETUP_MARGIN = 0.1
 
 # sign-off reads the far end of a 2 mm tree net 30% slower than the ECO's timer
 # (2.57 ns against 1.98), so that ECO repairs slew with a wider margin
