@@ -36,6 +36,15 @@ export LDC_PIN_REACH = 20
 # filters), the coordinate channel by 14%, so weights taken from the
 # synthesized netlist left the slice channels 72% full and their routes long.
 export LDC_CHANNEL_WEIGHTS = 580127 302294 297346 294278
+# The second revision takes its whole cut from the coordinate channel (345.5 to
+# 272.4 um), so the slice channels keep their base heights. Shared out by the
+# base weights, the cut took 11% off the slice channels, whose horizontal tracks
+# were nearly full in the base outline, and left 859 gcell edges short. The
+# coordinate channel's wiring is sparse: it had no horizontal overflow even with
+# 55% of Metal3 held back, and it routes clean at 86% cell density.
+ifeq ($(LDC_REVISION),2)
+export LDC_REVISION_CHANNEL_WEIGHTS = 397445 302294 297346 294278
+endif
 export PRE_FLOORPLAN_TCL = $(LDC_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LDC_FLOW)/post_floorplan.tcl
 export IO_CONSTRAINTS = $(LDC_FLOW)/pins.tcl

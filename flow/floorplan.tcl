@@ -74,7 +74,7 @@ proc floorplan_sizes {} {
 
 # Geometry of a die of the given size. Channels share the height that the macro
 # rows leave, in the proportions of the architecture's base heights.
-proc floorplan_geometry {die_w die_h {inset ""}} {
+proc floorplan_geometry {die_w die_h {inset ""} {weights ""}} {
   set sizes [floorplan_sizes]
   set grid [floorplan_grid]
   if { $inset == "" } {
@@ -82,7 +82,9 @@ proc floorplan_geometry {die_w die_h {inset ""}} {
   }
   set halo [floorplan_setting LDC_MACRO_HALO 10]
   set east_margin [floorplan_setting LDC_EAST_COLUMN 100]
-  set weights [floorplan_weights]
+  if { $weights == "" } {
+    set weights [floorplan_weights]
+  }
 
   set core [list $inset $inset [expr { $die_w - $inset }] [expr { $die_h - $inset }]]
   lassign $core cx0 cy0 cx1 cy1
@@ -167,6 +169,19 @@ proc floorplan_weights {} {
   }
   odb::dbStringProperty_create [ord::get_db_block] ldc_channel_weights $weights
   return $weights
+}
+
+# Channel weights of the die that this run builds. The second revision may share
+# its channels out otherwise (LDC_REVISION_CHANNEL_WEIGHTS), but the base die,
+# which sizes the outline and places the pins, always keeps the base weights.
+proc floorplan_revision_weights {} {
+  if { [floorplan_setting LDC_REVISION 1] == 2 } {
+    set weights [floorplan_setting LDC_REVISION_CHANNEL_WEIGHTS ""]
+    if { $weights != "" } {
+      return $weights
+    }
+  }
+  return [floorplan_weights]
 }
 
 # Hard keep-outs: a halo on each row's pin edge and at its ends, and a blockage
@@ -292,7 +307,7 @@ proc floorplan_current {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   return [floorplan_geometry [floorplan_um [$die dx]] [floorplan_um [$die dy]] \
-    [floorplan_um [[$block getCoreArea] xMin]]]
+    [floorplan_um [[$block getCoreArea] xMin]] [floorplan_revision_weights]]
 }
 
 # outline for initialize_floorplan
@@ -300,7 +315,7 @@ if { ![info exists ::floorplan_outline] && [[[ord::get_db_block] getDieArea] dx]
   set ::floorplan_outline 1
   lassign [floorplan_base_die] synth_area base_die
   set die [floorplan_revision_die $base_die]
-  set geometry [floorplan_geometry {*}$die]
+  set geometry [floorplan_geometry {*}$die "" [floorplan_revision_weights]]
   set ::env(DIE_AREA) [dict get $geometry die]
   set ::env(CORE_AREA) [dict get $geometry core]
 
@@ -310,7 +325,7 @@ if { ![info exists ::floorplan_outline] && [[[ord::get_db_block] getDieArea] dx]
     [floorplan_setting LDC_DIE_ASPECT 1.6] [floorplan_setting LDC_REVISION 1] \
     [floorplan_setting LDC_SOUTH_STRIP 0.06] {*}$base_die {*}$die [dict get $geometry inset] \
     [dict get $geometry halo] [floorplan_setting LDC_EAST_COLUMN 100] \
-    [join [floorplan_weights] ", "]]
+    [join [floorplan_revision_weights] ", "]]
   close $record
 
   utl::info FLW 902 [format "synthesized cells %.3f mm2, die %.2f x %.2f um, core %s" \
