@@ -21,7 +21,7 @@ PNR_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_WORK) FLOW_VARIANT=$(PNR_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
-  SDC_FILE=$(PNR_SDC) POST_DETAIL_ROUTE_TCL=$(PNR_ECO_TCL) PNR_AIM="$(PNR_AIM)" -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+  SDC_FILE=$(PNR_SDC) POST_DETAIL_ROUTE_TCL=$(PNR_ECO_TCL) LDC_CLOCK_BALANCE_TCL=$(PNR_ROOT)/tools/clock_balance.tcl PNR_AIM="$(PNR_AIM)" -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 .PHONY: pnr-final-image pnr-cts pnr-grt pnr-route pnr-finish pnr-floorplan pnr-place pnr-def pnr-image pnr-congestion pnr-check pnr-times pnr-view pnr-clean
 
