@@ -12,6 +12,13 @@ port_clock_pull $::env(LDC_PORT_CLOCK_WINDOW) $::env(REPORTS_DIR)/4_port_clock.t
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_before_repair.txt
 
+# The tree builder balances gated branches coarsely: a filter's launch registers
+# sat 0.94 ns after their capture registers. The layout tool's own step evens
+# the built tree out before timing repair.
+if { [info exists ::env(LDC_CLOCK_BALANCE_TCL)] } {
+  source $::env(LDC_CLOCK_BALANCE_TCL)
+}
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
