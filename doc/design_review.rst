@@ -98,7 +98,10 @@ Plan review
        routed cell area. Slots between macro backs are abutted or blocked, and
        utilization has its own definition and check.
      - floorplan check on the placed design: 56.8 percent in the base outline
-       (run route-03), 63.0 percent in the second revision (run rev2-place-01)
+       (run route-03), 63.0 percent in the second revision (run rev2-place-01),
+       which routes clean once its cut comes out of the coordinate channel
+       alone (run rev2-route-01); the final cells of signoff-05 stand at 59.7
+       percent of the base outline's free core
    * - 9
      - The side columns held over a quarter of the free core but few cells, so
        the bank channels reached 74 to 79 percent density in the base outline.
@@ -118,7 +121,8 @@ Plan review
      - medium
      - Every SRAM clock pin is clocked about 0.8 ns early on its own branch, and
        the byte masks are tied high.
-     - hold at both corners in the whole sign-off runs signoff-01 (run route-02) and signoff-03 (+0.075 ns)
+     - hold at every corner in the whole sign-off runs signoff-01 (run route-02),
+       signoff-03 (+0.075 ns) and signoff-05 (+0.032 ns)
 
 Second review
 -------------

@@ -24,6 +24,8 @@ eco-02         cba3499   sign-off   +0.030      +0.030      0          +0.077   
 eco-03         be90cdd   sign-off   +0.056      +0.056      0          +0.068    n/a       0    n/a
 signoff-04     62f4b43   sign-off   -0.005      -0.005      -0.005     +0.036    n/a       0    2.311
 rev2-route-01  a1cf099   routed     -0.070      -0.070      -0.26      +0.098    0 edges   0    n/a
+signoff-05     9abb268   sign-off   -0.061      -0.061      -0.176     +0.032    n/a       0    2.249
+t20            16ee63d   routed     +0.226      +0.226      0          +0.102    0 edges   0    n/a
 =============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
@@ -32,7 +34,9 @@ eco-01 was judged with ``--only slack,electrical``, eco-02 and eco-03 the same
 way on the clean rebuild's base layout: eco-02 is the first ECO round alone,
 with one slew pin over its limit (2.571 ns against 2.507), and eco-03 adds a
 second round with the wider slew margin, which met every electrical limit. Run
-mutants-01 judged only the mutants, with the same draw as signoff-03. Routed
+mutants-01 judged only the mutants, with the same draw as signoff-03. Trial t20
+is the clean rebuild with the tree balance step (its flow's own routed figures;
+sign-off's extraction read -0.109 ns before any ECO, record signoff-05). Routed
 slacks are the layout tool's after its ECO; sign-off reads them worse (run
 signoff-01). From place-03 on, the overflow column gives the gcell edges left
 short by global routing. The overflow of place-01 is the share of the die above

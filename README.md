@@ -8,35 +8,35 @@ and sends the corrected stream on. It is one flat block in IHP SG13G2 at 155 MHz
 with 18 line-cache SRAMs (256x64) and 3 grid SRAMs (256x48), programmed over
 APB3.
 
-![routed design after the ECO, run signoff-03](runs/signoff-03.png)
+![routed design after the ECO, run signoff-05](runs/signoff-05.png)
 
-The design is not signed off. It is routed to GDS on its designed floorplan
-and repaired by an ECO on sign-off's own extraction. Sign-off run signoff-02
-(commit 8384489) met setup, hold and every electrical limit and failed only
-the port-register clock window, by 0.021 ns. With that fixed (commit 48b1e1e),
-run signoff-03 passes 26 checks, clocks among them, and fails setup by
-0.206 ns on 24 endpoints and the slew limit on 2 pins, with mutants open.
-Each miss has a row in `signoff/pending`.
+The design is not signed off. It is built from an empty folder to GDS on its
+designed floorplan and repaired by three rounds of an ECO on sign-off's own
+extraction. In the last whole run, signoff-05 (layout of commit 9abb268,
+sign-off at commit f750ffa), 27 checks pass and two items stay open, each with
+its row in `signoff/pending`: setup misses by 0.061 ns on 4 filter endpoints,
+and the bench catches 21 of 30 mutants. Hold, every electrical limit, the
+port-register window, DRC, LVS, IR drop and the own checks pass.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 6.4516 ns at slow, 1.08 V, 125 C | setup -0.206 ns on 24 endpoints at sign-off (open); +0.039 ns in signoff-02 | 48b1e1e, signoff-03; 8384489, signoff-02 |
-| hold | met at every corner | +0.075 ns | 48b1e1e, signoff-03 |
-| port-register clock window | within 0.5 ns of the mean | met (clocks check) | 48b1e1e, signoff-03 |
+| core clock | 6.4516 ns at slow, 1.08 V, 125 C | setup -0.061 ns on 4 endpoints at sign-off (open); +0.056 ns in eco-03 | 9abb268, signoff-05; be90cdd, eco-03 |
+| hold | met at every corner | +0.032 ns (fast corner) | 9abb268, signoff-05 |
+| port-register clock window | within 0.5 ns of the mean | 0.318 ns (clocks check) | 9abb268, signoff-05 |
 | sustained throughput, 3-pixel map | at least 0.8 pixel per cycle | 0.8463 (RTL), 0.8463 (final netlist) | 2a6971d, bench workload and own-throughput |
 | full 1920x1200 frame | at least 0.8 pixel per cycle | 0.9731 (RTL) | 2a6971d, own-full-frame |
 | throughput without bank conflicts | one pixel per cycle | 0.9701 (RTL, coordinate generator's row and cell cycles included) | 36a966a, bench identity |
 | window to east output latency | at most 12 cycles | 10 cycles, checked by an RTL assertion | 36a966a, every bench run |
 | planned size | about 105,000 cells | 106,237 without buffers (TAPS = 4) | 5d8195c, synth-01 |
 | utilization, base outline | 58% | 56.8% after placement (planned 57.9%) | 1f0ce7b, route-03 |
-| utilization, second revision | at most 66% | 63.0% after placement (planned 64.2%); not routed clean | 6120884, rev2-place-01 |
-| static IR drop | at most 3% per rail | passed at 131.0 mW, fed at the chip's TopMetal2 crossings every 151.2 um (520 VDD and 492 VSS points) | 48b1e1e, signoff-03 |
-| signal layers | Metal1 to Metal5 | held by the floorplan check and sign-off's routing check | 48b1e1e, signoff-03 |
+| utilization, second revision | at most 66% | 63.0% after placement (planned 64.2%); routed with no router violation, flow's setup -0.070 ns | 6120884, rev2-place-01; a1cf099, rev2-route-01 |
+| static IR drop | at most 3% per rail | 0.06% at 131.0 mW, fed at the chip's TopMetal2 crossings every 151.2 um (520 VDD and 492 VSS points) | 9abb268, signoff-05 |
+| signal layers | Metal1 to Metal5 | held by the floorplan check and sign-off's routing check | 9abb268, signoff-05 |
 | pins | none on the south edge or in the south 6% | held by the floorplan check | 1f0ce7b, route-03 |
-| coverage | 90% of lines and branches | passed | 48b1e1e, signoff-03 |
-| mutants | 26 of 30, 14 of 20 in control | 21 of 30 (open), 18 of 20 | 48b1e1e, signoff-03 |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.4% of branches | 9abb268, signoff-05 |
+| mutants | 26 of 30, 14 of 20 in control | 21 of 30 (open), 18 of 20 | 9abb268, signoff-05; mutants-01 |
 
 ## RTL freeze
 
@@ -46,10 +46,16 @@ the commit.
 
 The outline follows the measured growth from synthesis to placement (1.26):
 a die of 3134.88 x 1961.82 um at 1.6:1 (run route-03, commit 1f0ce7b), with
-2.140 mm2 of placed standard cells at 56.8% of the free core. Sign-off counts
-2.244 mm2 of cells in the final layout of signoff-03 (taps, trees, scan, repair
-and ECO included). The second revision, 6% shorter, places the same cells at
-63.0% of its free core (limit 66%).
+2.140 mm2 of placed standard cells at 56.8% of the free core of 3.768 mm2.
+
+Sign-off counts 2.249 mm2 of standard cells in the final layout of signoff-05
+(taps, trees, scan, repair and ECO included), 59.7% of that free core. At 58%
+this area needs a die of 3165.60 x 1980.72 um at 1.6:1 (free core 3.885 mm2,
+from the floorplan script with a growth of 1.2993 = 2.249 / 1.731 mm2). The
+second revision of that outline, 3165.60 x 1859.76 um, puts the same cells at
+64.0% of its free core (limit 66%). The layout keeps the current outline,
+whose second revision places at 63.0% and routes clean (runs rev2-place-01 and
+rev2-route-01).
 
 ## Closed and open
 
@@ -64,24 +70,30 @@ with no router violation, antennas, GDS, and the project's own checks (scan
 shift through every chain, four-state reset, throughput on the final netlist,
 a full frame on the RTL; doc/own_checks.rst).
 
-Also closed: the ECO on sign-off's own extraction (`make pnr-eco`), the rtl
-check (array registers listed as recoded, proved by the equivalence check),
-the routed netlist's equivalence to the RTL (`make eqcheck` with
+Also closed: the ECO on sign-off's own extraction in three rounds
+(`make pnr-eco`), which meets every electrical limit and hold, the rtl check
+(array registers listed as recoded, proved by the equivalence check), the
+routed netlist's equivalence to the RTL (`make eqcheck` with
 `EQCHECK_NETLIST`, exit 0 on run eco-01), abstracts (`make pnr-abstract`: LEF
-and one Liberty view a corner, tried on run eco-01).
+and one Liberty view a corner, tried on run eco-01), and the second revision's
+routing (no short gcell edge, no router violation, pins unmoved; run
+rev2-route-01).
 
 Open, each with its figure in `signoff/pending` or in runs/:
 
-- setup -0.206 ns on 24 filter endpoints and 2 slew pins on a fanout tree in
-  signoff-03: the ECO on sign-off's extraction stopped early on that layout
-  (next: repair_design and a second setup round at a higher area price);
-- mutants: 21 of 30 caught; the survivors and why no port rule reaches them are
-  in `signoff/pending`;
-- the second revision: placed at 63.0%, but its routing did not close (859
-  gcell edges short after global routing, about 1,200 router violations left);
-- `runs/signoff.csv` holds signoff-03's figures, a failing run;
-- CI (`.ci/run`) gained the ECO, a router check after it and the routed
-  netlist's equivalence, and has not been run since;
+- setup -0.061 ns on 4 filter multiplier endpoints in signoff-05: the launch
+  registers' gated clock branch arrives 0.94 ns after the capture registers',
+  which the ECO cannot repair by sizing and buffering; the tree balance step
+  of the layout tool (commit 3c11447) took the same base layout from -0.368 to
+  -0.109 ns before any ECO in trial t20, and has not yet been through a whole
+  sign-off run;
+- mutants: 21 of 30 caught; five survivors change no output and four change
+  only the output cycle (run mutants-01), so no bench reaches the bar of 26 on
+  this draw;
+- the second revision has not been through the ECO on sign-off's extraction or
+  a sign-off run (the flow's own setup view: -0.070 ns);
+- CI (`.ci/run`) now runs three ECO rounds and a router check after each, and
+  takes longer than its last passing run (30 minutes);
 - about 120 nets over 800 um are still routed at more than twice their half
   perimeter; none of them is late in the layout tool's view;
 - the clock trunk down the west column is not built as a placed trunk with one
@@ -103,9 +115,11 @@ The test command, which CI runs with the rest of `.ci/run`:
 
     signoff run signoff/colyton_ldc.toml --only lock,design,bench,coverage,mutants
 
-`make signoff` builds the layout to GDS, runs the ECO on sign-off's extraction
-(`make pnr-eco`), the whole sign-off on that variant and then the project's own
-checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Other targets: `make bench` (the
+`make signoff` synthesizes, builds the layout to GDS, runs the three ECO rounds
+on sign-off's extraction (`make pnr-eco`), the whole sign-off on the last
+variant and then the project's own checks (`make own-checks`);
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it
+took 98 minutes with two ECO rounds (run signoff-04). Other targets: `make bench` (the
 twelve runs in Verilator), `make bench-4state`, `make model`, `make synth`,
 `make eqcheck`, `make place`, `make early`, `make pnr-finish`,
 `make pnr-check`.
