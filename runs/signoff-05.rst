@@ -30,6 +30,9 @@ Every slew, load and fanout limit was met. Cell area 2.249 mm2, power
 131.0 mW, static IR drop 0.06%, 0 router and 0 DRC violations, LVS clean,
 clock skew 1.011 ns as sign-off reports it (the SRAM branches run about 0.8 ns
 early on purpose), port registers within 0.318 ns of the mean arrival.
+The own checks passed on the final netlist: 16 scan chains shift, no unknown
+output sample after reset, 0.8463 pixels per cycle sustained and 0.9731 over a
+full 1920x1200 frame.
 
 Diagnosis
 ---------
