@@ -26,6 +26,7 @@ signoff-04     62f4b43   sign-off   -0.005      -0.005      -0.005     +0.036   
 rev2-route-01  a1cf099   routed     -0.070      -0.070      -0.26      +0.098    0 edges   0    n/a
 signoff-05     9abb268   sign-off   -0.061      -0.061      -0.176     +0.032    n/a       0    2.249
 t20            16ee63d   routed     +0.226      +0.226      0          +0.102    0 edges   0    n/a
+signoff-06     f775613   sign-off   +0.086      +0.086      0          +0.051    n/a       0    2.245
 =============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed

@@ -8,23 +8,25 @@ and sends the corrected stream on. It is one flat block in IHP SG13G2 at 155 MHz
 with 18 line-cache SRAMs (256x64) and 3 grid SRAMs (256x48), programmed over
 APB3.
 
-![routed design after the ECO, run signoff-05](runs/signoff-05.png)
+![routed design after the ECO, run signoff-06](runs/signoff-06.png)
 
 The design is not signed off. It is built from an empty folder to GDS on its
-designed floorplan and repaired by three rounds of an ECO on sign-off's own
-extraction. In the last whole run, signoff-05 (layout of commit 9abb268,
-sign-off at commit f750ffa), 27 checks pass and two items stay open, each with
-its row in `signoff/pending`: setup misses by 0.061 ns on 4 filter endpoints,
-and the bench catches 21 of 30 mutants. Hold, every electrical limit, the
-port-register window, DRC, LVS, IR drop and the own checks pass.
+designed floorplan, with a balanced clock tree, and repaired by three rounds of
+an ECO on sign-off's own extraction. In the last whole run, signoff-06 (commit
+f775613), 27 checks pass, setup (+0.086 ns), hold and every electrical limit
+among them. It fails the port-register clock window (0.631 ns against 0.5 on 5
+of 681 registers), because the tree balance step moved the mean arrival after
+those registers had been set to it, and the bench catches 21 of 30 mutants.
+The run before, signoff-05 (layout of commit 9abb268), ended SIGNOFF OPEN
+with setup -0.061 ns on 4 endpoints. Each miss has a row in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 6.4516 ns at slow, 1.08 V, 125 C | setup -0.061 ns on 4 endpoints at sign-off (open); +0.056 ns in eco-03 | 9abb268, signoff-05; be90cdd, eco-03 |
-| hold | met at every corner | +0.032 ns (fast corner) | 9abb268, signoff-05 |
-| port-register clock window | within 0.5 ns of the mean | 0.318 ns (clocks check) | 9abb268, signoff-05 |
+| core clock | 6.4516 ns at slow, 1.08 V, 125 C | setup +0.086 ns at sign-off; -0.061 ns without the tree balance step | f775613, signoff-06; 9abb268, signoff-05 |
+| hold | met at every corner | +0.051 ns (fast corner) | f775613, signoff-06 |
+| port-register clock window | within 0.5 ns of the mean | 0.631 ns on 5 registers (fails); 0.318 ns without the tree balance step | f775613, signoff-06; 9abb268, signoff-05 |
 | sustained throughput, 3-pixel map | at least 0.8 pixel per cycle | 0.8463 (RTL), 0.8463 (final netlist) | 2a6971d, bench workload and own-throughput |
 | full 1920x1200 frame | at least 0.8 pixel per cycle | 0.9731 (RTL) | 2a6971d, own-full-frame |
 | throughput without bank conflicts | one pixel per cycle | 0.9701 (RTL, coordinate generator's row and cell cycles included) | 36a966a, bench identity |
@@ -32,11 +34,11 @@ port-register window, DRC, LVS, IR drop and the own checks pass.
 | planned size | about 105,000 cells | 106,237 without buffers (TAPS = 4) | 5d8195c, synth-01 |
 | utilization, base outline | 58% | 56.8% after placement (planned 57.9%) | 1f0ce7b, route-03 |
 | utilization, second revision | at most 66% | 63.0% after placement (planned 64.2%); routed with no router violation, flow's setup -0.070 ns | 6120884, rev2-place-01; a1cf099, rev2-route-01 |
-| static IR drop | at most 3% per rail | 0.06% at 131.0 mW, fed at the chip's TopMetal2 crossings every 151.2 um (520 VDD and 492 VSS points) | 9abb268, signoff-05 |
-| signal layers | Metal1 to Metal5 | held by the floorplan check and sign-off's routing check | 9abb268, signoff-05 |
+| static IR drop | at most 3% per rail | 0.06% at 129.9 mW, fed at the chip's TopMetal2 crossings every 151.2 um (520 VDD and 492 VSS points) | f775613, signoff-06 |
+| signal layers | Metal1 to Metal5 | held by the floorplan check and sign-off's routing check | f775613, signoff-06 |
 | pins | none on the south edge or in the south 6% | held by the floorplan check | 1f0ce7b, route-03 |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.4% of branches | 9abb268, signoff-05 |
-| mutants | 26 of 30, 14 of 20 in control | 21 of 30 (open), 18 of 20 | 9abb268, signoff-05; mutants-01 |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.4% of branches | f775613, signoff-06 |
+| mutants | 26 of 30, 14 of 20 in control | 21 of 30 (open), 18 of 20 | f775613, signoff-06; mutants-01 |
 
 ## RTL freeze
 
@@ -49,7 +51,8 @@ a die of 3134.88 x 1961.82 um at 1.6:1 (run route-03, commit 1f0ce7b), with
 2.140 mm2 of placed standard cells at 56.8% of the free core of 3.768 mm2.
 
 Sign-off counts 2.249 mm2 of standard cells in the final layout of signoff-05
-(taps, trees, scan, repair and ECO included), 59.7% of that free core. At 58%
+(taps, trees, scan, repair and ECO included), 59.7% of that free core, and
+2.245 mm2 in signoff-06. At 58%
 this area needs a die of 3165.60 x 1980.72 um at 1.6:1 (free core 3.885 mm2,
 from the floorplan script with a growth of 1.2993 = 2.249 / 1.731 mm2). The
 second revision of that outline, 3165.60 x 1859.76 um, puts the same cells at
@@ -81,12 +84,11 @@ rev2-route-01).
 
 Open, each with its figure in `signoff/pending` or in runs/:
 
-- setup -0.061 ns on 4 filter multiplier endpoints in signoff-05: the launch
-  registers' gated clock branch arrives 0.94 ns after the capture registers',
-  which the ECO cannot repair by sizing and buffering; the tree balance step
-  of the layout tool (commit 3c11447) took the same base layout from -0.368 to
-  -0.109 ns before any ECO in trial t20, and has not yet been through a whole
-  sign-off run;
+- the port-register window in signoff-06: the tree balance step runs after the
+  step that sets late pixel-port registers to the mean arrival, and moves the
+  mean by 0.56 ns (next: balance first, then move the port registers);
+- without the balance step (signoff-05) setup missed by 0.061 ns on filter
+  paths whose launch registers clock 0.94 ns after their capture registers;
 - mutants: 21 of 30 caught; five survivors change no output and four change
   only the output cycle (run mutants-01), so no bench reaches the bar of 26 on
   this draw;
