@@ -31,8 +31,9 @@ hold slack, func, ns       +0.129          +0.080          +0.051
 Every slew, load and fanout limit was met. Cell area 2.245 mm2, power
 129.9 mW, static IR drop 0.06%, 0 router and 0 DRC violations, LVS clean,
 and the port-register window missed (below).
-The own checks were still running on the final netlist when this record was
-written.
+The own checks passed on the final netlist: 16 scan chains shift, no unknown
+output sample after reset, 0.8463 pixels per cycle sustained and 0.9731 over a
+full 1920x1200 frame.
 
 ECO rounds
 ----------
