@@ -7,6 +7,7 @@ PNR_WORK ?= $(PNR_ROOT)/build/pnr
 PNR_VARIANT ?= base
 PNR_THREADS ?= 6
 PNR_ECO_TCL ?= $(PNR_ROOT)/tools/eco_routed.tcl
+PNR_SIGNOFF_CONFIG ?= $(PNR_ROOT)/signoff/colyton_ldc.toml
 PNR_AIM ?= 1
 
 PNR_STAGE_DIR = ihp-sg13g2/colyton_ldc/$(PNR_VARIANT)
@@ -134,7 +135,7 @@ pnr-eco-round:
 	$(MAKE) --no-print-directory pnr-eco-signoff
 
 pnr-eco-rc:
-	signoff run $(PNR_ROOT)/signoff/colyton_ldc.toml --only parasitics -D pnr=$(PNR_WORK) -D variant=$(PNR_ECO_FROM) --out $(PNR_ECO_RC)
+	signoff run $(PNR_SIGNOFF_CONFIG) --only parasitics -D pnr=$(PNR_WORK) -D variant=$(PNR_ECO_FROM) --out $(PNR_ECO_RC)
 	ls $(PNR_ECO_RC)/parasitics/*.spef
 
 pnr-eco-signoff:
