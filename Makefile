@@ -5,9 +5,17 @@ JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 .PHONY: all bench bench-4state model-check test place early signoff
-.PHONY: own-checks own-scan own-reset own-throughput own-full-frame
+.PHONY: own-checks own-scan own-reset own-throughput own-full-frame own-pins
 
 all: bench synth
+
+# LDC_REVISION = 2 builds and signs off the second revision in a folder of its own
+LDC_REVISION ?= 1
+ifeq ($(LDC_REVISION),2)
+SIGNOFF_CONFIG = signoff/colyton_ldc_rev2.toml
+PNR_WORK = $(CURDIR)/build/pnr_rev2
+endif
+PNR_SIGNOFF_CONFIG = $(CURDIR)/$(SIGNOFF_CONFIG)
 
 include tools/synth.mk
 include tools/flow.mk
@@ -43,6 +51,9 @@ signoff: synth pnr-finish
 OWN_NETLIST ?= $(PNR_ECO_RESULTS)/6_final.v
 OWN_CHAINS ?= $(PNR_REPORTS)/scan_chains.txt
 OWN_CHECKS = own-scan own-reset own-throughput own-full-frame
+ifeq ($(LDC_REVISION),2)
+OWN_CHECKS += own-pins
+endif
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -s $$check || failed=1; done; exit $$failed
@@ -58,3 +69,9 @@ own-throughput:
 
 own-full-frame:
 	bash scripts/check_full_frame.sh -j $(JOBS)
+
+# the second revision's signal pins against the base outline's final layout
+OWN_BASE_DEF ?= build/pnr/results/ihp-sg13g2/colyton_ldc/eco/6_final.def
+
+own-pins:
+	python3 scripts/compare_pins.py $(OWN_BASE_DEF) $(PNR_ECO_RESULTS)/6_final.def

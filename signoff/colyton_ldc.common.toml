@@ -1,0 +1,96 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow; functional mode holds scan_en and scan_mode low"
+
+# register access between the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req", "u_regs.ack"]
+reason = "request and acknowledge levels of the register access handshake, each through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.req_addr", "u_bridge.req_write", "u_bridge.req_wdata"]
+reason = "held by the bridge from the request until the acknowledge; the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.ack_rdata"]
+to = ["apb_prdata"]
+reason = "read data held by the core from before the acknowledge until the next request; the bridge answers only after the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset port into its synchronizer, asserted asynchronously and released on a clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+reason = "APB reset port into its synchronizer, asserted asynchronously and released on an apb_pclk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.async_copies[17]"]
+reason = "core reset state into the bridge's synchronizer, which answers PSLVERR while the core is in reset"
+
+# port bits that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "TDATA bits 31:30 are zero padding of the pixel format"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "TDATA bits 31:30 are zero padding of the pixel format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge takes the transfer in the setup phase and answers in the access phase, which a compliant manager always follows with PENABLE"
+
+# registers that synthesis recoded
+[[retimed]]
+registers = ["u_coord.g_plane*"]
+reason = "synthesis recodes the coordinate planes' product registers, so the register pairing leaves them out; the equivalence check of the netlist against the RTL (make eqcheck) proves them"
+
+# Registers of two-index arrays keep both indices in the netlist
+# (horizontal_product[1][2][14]) and one flattened index in the RTL as the
+# check reads it (horizontal_product[46]), so the pairing leaves them out, and
+# the registers that they feed can't be paired by their next states. The
+# equivalence check of the netlist against the RTL (make eqcheck) proves them.
+[[retimed]]
+registers = ["u_filter_*.g_table.*", "u_filter_*.vertical_value*", "u_filter_*.gain_product*"]
+reason = "the filters' product arrays have two indices in the netlist and one in the RTL as read, so the pairing leaves them and the sums that they feed out; make eqcheck proves them"
+
+[[retimed]]
+registers = ["u_coord.g_entry*", "u_coord.head*", "u_coord.token_rho_square*"]
+reason = "the coordinate unit's record queue reads the recoded plane registers, so their next states can't be paired; make eqcheck proves them"
+
+# The kit's extra rules ran over 75 minutes on one core each at this die size and
+# are left out, as a release run leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
