@@ -82,6 +82,9 @@ proc port_clock_pull {window report} {
     }
     set clock_pin [$inst findITerm CLK]
     set arrival [sram_clock_arrival $clock_pin]
+    if { $arrival ne "" && $arrival < $mean - $window } {
+      puts $out [format "%s %.3f ns: early, not moved" $name $arrival]
+    }
     if { $arrival eq "" || $arrival <= $mean + $window } {
       continue
     }

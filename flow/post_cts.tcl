@@ -8,16 +8,19 @@ estimate_parasitics -placement
 
 sram_clock_attach $::env(LDC_SRAM_CLOCK_LEAD) 0.15 $::env(REPORTS_DIR)/4_sram_clock.txt
 estimate_parasitics -placement
-port_clock_pull $::env(LDC_PORT_CLOCK_WINDOW) $::env(REPORTS_DIR)/4_port_clock.txt
-estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_before_repair.txt
 
 # The tree builder balances gated branches coarsely: a filter's launch registers
 # sat 0.94 ns after their capture registers. The layout tool's own step evens
-# the built tree out before timing repair.
+# the built tree out before timing repair. It moves the registers' mean arrival
+# (by 0.56 ns in run signoff-06), so the port registers are placed in the window
+# after it, not before.
 if { [info exists ::env(LDC_CLOCK_BALANCE_TCL)] } {
   source $::env(LDC_CLOCK_BALANCE_TCL)
 }
+
+port_clock_pull $::env(LDC_PORT_CLOCK_WINDOW) $::env(REPORTS_DIR)/4_port_clock.txt
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_before_repair.txt
 
 repair_timing_helper
 detailed_placement
