@@ -17,6 +17,10 @@ corner. The south edge has no pins, and no west or east pin lies in the south 6%
 of the base outline, so the neighbour to the south can take that strip in the
 second revision without moving any pin.
 
+``make own-pins`` compares every signal pin of the second revision's final
+layout with the base's: layer, shape, orientation, x and distance from the
+north edge.
+
 Signals use Metal1 to Metal5 only. Pins are on Metal2 (north edge) and Metal3
 (west and east edges).
 

@@ -3,12 +3,13 @@ COLYTON-LDC own checks
 
 The sign-off command judges the block against its configuration, but it does
 not shift the scan chains, start the netlist from an unknown state, record the
-throughput of the final netlist or send a full frame. Four checks of the
-project's own cover these. Three run on the final netlist of the layout flow
-and one on the RTL.
+throughput of the final netlist, send a full frame or compare the pins of the
+two revisions. Five checks of the project's own cover these. Three run on the
+final netlist of the layout flow, one on the RTL and one on both revisions'
+final DEF.
 
-``make own-checks`` runs all four and ``make signoff`` runs them after the
-sign-off command. Each also has a target of its own. A check prints one result
+``make own-checks`` runs the first four, and ``own-pins`` as well with
+``LDC_REVISION=2``. ``make signoff`` runs them after the sign-off command. Each also has a target of its own. A check prints one result
 line that starts with its target name and ``PASS`` or ``FAIL``, and exits
 non-zero on a failure. A missing or unreadable input is a failure. Everything
 that a check builds or writes is placed under ``build/own``.
@@ -30,6 +31,10 @@ target              design      reads                            passes when
 ``own-full-frame``  RTL         generated full-frame case        every output beat equals the model
                                                                  and ``full_frame_throughput`` is at
                                                                  least 0.8
+``own-pins``        layout      final DEF of both revisions      every signal pin of the second
+                                                                 revision has the base's layer,
+                                                                 shape, orientation, x and distance
+                                                                 from the north edge
 ==================  ==========  ===============================  ====================================
 
 The netlist is ``6_final.v`` in the results folder of the layout flow, and the
@@ -135,3 +140,15 @@ target              bad input                                   result
 ``own-full-frame``  floor raised to 0.99                        0.9731 is below the floor
 all but the last    no final netlist                            each fails on the missing file
 ==================  ==========================================  ===============================
+
+Pins of the second revision
+---------------------------
+
+``own-pins`` reads the PINS sections of the base's final DEF
+(``OWN_BASE_DEF``, by default the base build folder's) and of the second
+revision's. The die must have the same width and be lower, the two pin lists
+must be equal, and each pin must keep its shape, orientation and x, and its y
+less the strip height. The supply pins are the grid's TopMetal1 straps, which
+end at the die edge in each revision, and are left out. The base layout must
+have been built first. On the final DEF of a trial that moved the stream pins
+by 45 um the check reports 72 differences and fails.
