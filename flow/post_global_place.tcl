@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] fanout_tree.tcl]
+source [file join [file dirname [info script]] port_chains.tcl]
 
 fanout_tree_release
 fanout_tree_unbuffered_inputs
@@ -13,6 +14,8 @@ regions_release_pin_registers
 
 # trees by place for resets, scan enable and other nets of high fanout
 fanout_tree_all $::env(REPORTS_DIR)/3_3_fanout_trees.txt
+
+port_chains_straighten $::env(REPORTS_DIR)/3_3_port_chains.txt
 
 # port buffers stay through the repairs, so every port keeps one
 foreach inst [[ord::get_db_block] getInsts] {
