@@ -56,6 +56,13 @@ proc eco_state {} {
 # Sign-off's parasitics then replace the estimates on every routed net.
 estimate_parasitics -global_routing
 eco_read_parasitics
+
+# The port budgets count from the registers' mean clock arrival. The routed SDC
+# holds the mean of the flow's own estimate, so the functional SDC is read again
+# to take it from sign-off's wires, as sign-off does (the frozen mean left two
+# input paths 4 ps short in run signoff-07).
+set ::clock_tree_built 1
+source $::env(LDC_FUNC_SDC)
 set report [open $::env(REPORTS_DIR)/6_0_eco_signoff.txt w]
 puts $report "sign-off parasitics from $::env(LDC_ECO_RC), routed design of variant $::env(LDC_ECO_FROM)"
 eco_report "before the repair" $report
