@@ -27,6 +27,8 @@ rev2-route-01  a1cf099   routed     -0.070      -0.070      -0.26      +0.098   
 signoff-05     9abb268   sign-off   -0.061      -0.061      -0.176     +0.032    n/a       0    2.249
 t20            16ee63d   routed     +0.226      +0.226      0          +0.102    0 edges   0    n/a
 signoff-06     f775613   sign-off   +0.086      +0.086      0          +0.051    n/a       0    2.245
+signoff-07     f8b02a3   sign-off   -0.004      -0.004      -0.007     +0.030    n/a       0    2.265
+pc_t1          38668e8   routed     -0.127      -0.127      -0.179     n/a       0 edges   0    n/a
 =============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
@@ -37,9 +39,11 @@ with one slew pin over its limit (2.571 ns against 2.507), and eco-03 adds a
 second round with the wider slew margin, which met every electrical limit. Run
 mutants-01 judged only the mutants, with the same draw as signoff-03. Trial t20
 is the clean rebuild with the tree balance step (its flow's own routed figures;
-sign-off's extraction read -0.109 ns before any ECO, record signoff-05). Routed
-slacks are the layout tool's after its ECO; sign-off reads them worse (run
-signoff-01). From place-03 on, the overflow column gives the gcell edges left
-short by global routing. The overflow of place-01 is the share of the die above
-routing capacity in a global-route probe that writes no database. TAPS and the
-cell count of each setting are in synth-01.
+sign-off's extraction read -0.109 ns before any ECO, record signoff-05). Trial
+pc_t1 is the base layout of signoff-07 rebuilt from global placement with the
+port buffers at their pins, judged by sign-off's slack check alone before any
+ECO. Routed slacks are the layout tool's after its ECO; sign-off reads them
+worse (run signoff-01). From place-03 on, the overflow column gives the gcell
+edges left short by global routing. The overflow of place-01 is the share of
+the die above routing capacity in a global-route probe that writes no database.
+TAPS and the cell count of each setting are in synth-01.
