@@ -5,7 +5,7 @@ JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 .PHONY: all bench bench-4state model-check test place early signoff
-.PHONY: own-checks own-scan own-reset own-throughput own-full-frame own-pins
+.PHONY: own-checks own-scan own-reset own-throughput own-full-frame own-pins own-utilization
 
 all: bench synth
 
@@ -50,7 +50,7 @@ signoff: synth pnr-finish
 # the project's own checks of the final netlist and of a full frame
 OWN_NETLIST ?= $(PNR_ECO_RESULTS)/6_final.v
 OWN_CHAINS ?= $(PNR_REPORTS)/scan_chains.txt
-OWN_CHECKS = own-scan own-reset own-throughput own-full-frame
+OWN_CHECKS = own-scan own-reset own-throughput own-full-frame own-utilization
 ifeq ($(LDC_REVISION),2)
 OWN_CHECKS += own-pins
 endif
@@ -69,6 +69,12 @@ own-throughput:
 
 own-full-frame:
 	bash scripts/check_full_frame.sh -j $(JOBS)
+
+# final cells against the free core, by the floorplan check's definition
+own-utilization:
+	python3 scripts/check_floorplan.py --final --def $(PNR_ECO_RESULTS)/6_final.def \
+	  --plan $(PNR_REPORTS)/floorplan.json --config flow/config.mk --platform $(PNR_PLATFORM) \
+	  --pending signoff/pending
 
 # the second revision's signal pins against the base outline's final layout
 OWN_BASE_DEF ?= build/pnr/results/ihp-sg13g2/colyton_ldc/eco/6_final.def

@@ -3,12 +3,13 @@ COLYTON-LDC own checks
 
 The sign-off command judges the block against its configuration, but it does
 not shift the scan chains, start the netlist from an unknown state, record the
-throughput of the final netlist, send a full frame or compare the pins of the
-two revisions. Five checks of the project's own cover these. Three run on the
-final netlist of the layout flow, one on the RTL and one on both revisions'
-final DEF.
+throughput of the final netlist, send a full frame, measure utilization by
+the project's definition or compare the pins of the two revisions. Six checks
+of the project's own cover these. Three run on the final netlist of the layout
+flow, one on the RTL, one on the final DEF and one on both revisions' final
+DEF.
 
-``make own-checks`` runs the first four, and ``own-pins`` as well with
+``make own-checks`` runs the first five, and ``own-pins`` as well with
 ``LDC_REVISION=2``. ``make signoff`` runs them after the sign-off command. Each also has a target of its own. A check prints one result
 line that starts with its target name and ``PASS`` or ``FAIL``, and exits
 non-zero on a failure. A missing or unreadable input is a failure. Everything
@@ -17,25 +18,29 @@ that a check builds or writes is placed under ``build/own``.
 Checks
 ------
 
-==================  ==========  ===============================  ====================================
-target              design      reads                            passes when
-==================  ==========  ===============================  ====================================
-``own-scan``        netlist     netlist, scan chain report       every ``scan_out`` repeats its
-                                                                 ``scan_in`` after exactly the
-                                                                 chain length in the report
-``own-reset``       netlist     netlist                          no control output is X or Z for 256
-                                                                 ``clk`` cycles after both resets
-``own-throughput``  netlist     netlist, workload case           the workload run passes with
-                                                                 ``sustained_throughput`` of at
-                                                                 least 0.8
-``own-full-frame``  RTL         generated full-frame case        every output beat equals the model
-                                                                 and ``full_frame_throughput`` is at
-                                                                 least 0.8
-``own-pins``        layout      final DEF of both revisions      every signal pin of the second
-                                                                 revision has the base's layer,
-                                                                 shape, orientation, x and distance
-                                                                 from the north edge
-==================  ==========  ===============================  ====================================
+====================  ==========  ===============================  ====================================
+target                design      reads                            passes when
+====================  ==========  ===============================  ====================================
+``own-scan``          netlist     netlist, scan chain report       every ``scan_out`` repeats its
+                                                                   ``scan_in`` after exactly the
+                                                                   chain length in the report
+``own-reset``         netlist     netlist                          no control output is X or Z for 256
+                                                                   ``clk`` cycles after both resets
+``own-throughput``    netlist     netlist, workload case           the workload run passes with
+                                                                   ``sustained_throughput`` of at
+                                                                   least 0.8
+``own-full-frame``    RTL         generated full-frame case        every output beat equals the model
+                                                                   and ``full_frame_throughput`` is at
+                                                                   least 0.8
+``own-utilization``   layout      final DEF, floorplan plan        standard cells, fill and decap
+                                                                   left out, are at most 58% of the
+                                                                   free core (66% in the second
+                                                                   revision)
+``own-pins``          layout      final DEF of both revisions      every signal pin of the second
+                                                                   revision has the base's layer,
+                                                                   shape, orientation, x and distance
+                                                                   from the north edge
+====================  ==========  ===============================  ====================================
 
 The netlist is ``6_final.v`` in the results folder of the layout flow, and the
 chain report is ``scan_chains.txt`` in its reports folder. ``OWN_NETLIST`` and
@@ -152,3 +157,11 @@ less the strip height. The supply pins are the grid's TopMetal1 straps, which
 end at the die edge in each revision, and are left out. The base layout must
 have been built first. On the final DEF of a trial that moved the stream pins
 by 45 um the check reports 72 differences and fails.
+
+Utilization
+-----------
+
+``own-utilization`` runs the floorplan check's macro and utilization items on
+the final DEF (``--final``). The free core is the core less the macros, their
+halos and the hard blockages, and the cells are every standard cell but fill
+and decap. The same items run on the placed design in ``make pnr-check``.

@@ -570,6 +570,7 @@ def main():
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/ihp-sg13g2")
     parser.add_argument("--pending", default="signoff/pending", help="open items, rows keyed floorplan.GROUP.ITEM")
+    parser.add_argument("--final", action="store_true", help="routed design: utilization of the final cells only")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -587,6 +588,13 @@ def main():
     design = read_def(args.def_file)
     die = design["die"]
     core = design["core"]
+
+    if args.final:
+        layout = check_macros(results, design, masters, core)
+        if layout:
+            check_utilization(results, design, masters, core, plan, layout)
+        print(f"{results.passed} passed, {results.failed} failed, {results.open} open")
+        return 1 if results.failed or not layout else 0
 
     check_settings(results, settings, Path(args.config).resolve().parent)
     check_die(results, design, plan, core)
