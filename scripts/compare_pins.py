@@ -69,7 +69,7 @@ def main():
 
     for fault in faults:
         print(f"FAIL {fault}")
-    print(f"{len(base)} signal pins in the base, {len(revision)} in the second revision, die "
+    print(f"own-pins: {'FAIL' if faults else 'PASS'} {len(base)} signal pins in the base, {len(revision)} in the second revision, die "
           f"{(base_die[3] - base_die[1]) / units:.2f} and {(die[3] - die[1]) / units:.2f} um high, "
           f"strip {strip / units:.2f} um; {len(faults)} differences")
     return 1 if faults else 0
