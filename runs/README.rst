@@ -6,30 +6,32 @@ corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty; up to
 place-03 before the clock tree, so hold is judged only from route-01 on. Each
 run has its record beside this table.
 
-=============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
-run            commit    stage      WNS, ns     func. WNS   TNS, ns    hold      overflow  DRC  area, mm2
-=============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
-synth-01       5d8195c   synthesis  +0.16 est.  +0.16 est.  n/a        n/a       n/a       n/a  1.697
-place-01       5d8195c   placement  -12.11      -2.28       not read   not run   23.7%     n/a  2.157
-place-02       c867ad8   placement  -10.72      -2.3        -14,103    not run   not run   n/a  2.255
-place-03       c077bbf   placement  -3.13       -3.13       -667       not run   not run   n/a  not read
-route-01       b50e475   routed     -0.409      -0.409      -26.4      met       18 edges  0    2.241
-route-02       28cf2b1   routed     -0.503      -0.503      -4.4       met       19 edges  0    2.224
-signoff-01     28cf2b1   sign-off   -1.129      -1.129      -48.5      -0.060    n/a       0    2.224
-route-03       1f0ce7b   routed     +0.092      +0.092      0          met       0 edges   0    2.140 pl.
-eco-01         1f0ce7b   sign-off   +0.039      +0.039      0          +0.071    n/a       0    n/a
-signoff-02     8384489   sign-off   +0.039      +0.039      0          +0.071    n/a       0    2.311
-signoff-03     48b1e1e   sign-off   -0.206      -0.206      -0.99      +0.075    n/a       0    2.244
-eco-02         cba3499   sign-off   +0.030      +0.030      0          +0.077    n/a       0    n/a
-eco-03         be90cdd   sign-off   +0.056      +0.056      0          +0.068    n/a       0    n/a
-signoff-04     62f4b43   sign-off   -0.005      -0.005      -0.005     +0.036    n/a       0    2.311
-rev2-route-01  a1cf099   routed     -0.070      -0.070      -0.26      +0.098    0 edges   0    n/a
-signoff-05     9abb268   sign-off   -0.061      -0.061      -0.176     +0.032    n/a       0    2.249
-t20            16ee63d   routed     +0.226      +0.226      0          +0.102    0 edges   0    n/a
-signoff-06     f775613   sign-off   +0.086      +0.086      0          +0.051    n/a       0    2.245
-signoff-07     f8b02a3   sign-off   -0.004      -0.004      -0.007     +0.030    n/a       0    2.265
-pc_t1          38668e8   routed     -0.127      -0.127      -0.179     n/a       0 edges   0    n/a
-=============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
+===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
+run              commit    stage      WNS, ns     func. WNS   TNS, ns    hold      overflow  DRC  area, mm2
+===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
+synth-01         5d8195c   synthesis  +0.16 est.  +0.16 est.  n/a        n/a       n/a       n/a  1.697
+place-01         5d8195c   placement  -12.11      -2.28       not read   not run   23.7%     n/a  2.157
+place-02         c867ad8   placement  -10.72      -2.3        -14,103    not run   not run   n/a  2.255
+place-03         c077bbf   placement  -3.13       -3.13       -667       not run   not run   n/a  not read
+route-01         b50e475   routed     -0.409      -0.409      -26.4      met       18 edges  0    2.241
+route-02         28cf2b1   routed     -0.503      -0.503      -4.4       met       19 edges  0    2.224
+signoff-01       28cf2b1   sign-off   -1.129      -1.129      -48.5      -0.060    n/a       0    2.224
+route-03         1f0ce7b   routed     +0.092      +0.092      0          met       0 edges   0    2.140 pl.
+eco-01           1f0ce7b   sign-off   +0.039      +0.039      0          +0.071    n/a       0    n/a
+signoff-02       8384489   sign-off   +0.039      +0.039      0          +0.071    n/a       0    2.311
+signoff-03       48b1e1e   sign-off   -0.206      -0.206      -0.99      +0.075    n/a       0    2.244
+eco-02           cba3499   sign-off   +0.030      +0.030      0          +0.077    n/a       0    n/a
+eco-03           be90cdd   sign-off   +0.056      +0.056      0          +0.068    n/a       0    n/a
+signoff-04       62f4b43   sign-off   -0.005      -0.005      -0.005     +0.036    n/a       0    2.311
+rev2-route-01    a1cf099   routed     -0.070      -0.070      -0.26      +0.098    0 edges   0    n/a
+signoff-05       9abb268   sign-off   -0.061      -0.061      -0.176     +0.032    n/a       0    2.249
+t20              16ee63d   routed     +0.226      +0.226      0          +0.102    0 edges   0    n/a
+signoff-06       f775613   sign-off   +0.086      +0.086      0          +0.051    n/a       0    2.245
+signoff-07       f8b02a3   sign-off   -0.004      -0.004      -0.007     +0.030    n/a       0    2.265
+pc_t1            38668e8   routed     -0.127      -0.127      -0.179     n/a       0 edges   0    n/a
+rev2-signoff-01  f8b02a3   sign-off   -0.128      -0.128      -0.674     +0.041    n/a       0    2.253
+signoff-08       73c25f3   sign-off   +0.085      +0.085      0          +0.060    n/a       0    2.235
+===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
 cell area of the floorplan check. Sign-off rows give sign-off's own figures;
@@ -42,8 +44,10 @@ is the clean rebuild with the tree balance step (its flow's own routed figures;
 sign-off's extraction read -0.109 ns before any ECO, record signoff-05). Trial
 pc_t1 is the base layout of signoff-07 rebuilt from global placement with the
 port buffers at their pins, judged by sign-off's slack check alone before any
-ECO. Routed slacks are the layout tool's after its ECO; sign-off reads them
-worse (run signoff-01). From place-03 on, the overflow column gives the gcell
-edges left short by global routing. The overflow of place-01 is the share of
-the die above routing capacity in a global-route probe that writes no database.
-TAPS and the cell count of each setting are in synth-01.
+ECO. Run rev2-signoff-01 is the second revision, whose layout was built at
+f8b02a3 and signed off at 73c25f3. Routed slacks are the layout tool's after
+its ECO; sign-off reads them worse (run signoff-01). From place-03 on, the
+overflow column gives the gcell edges left short by global routing. The
+overflow of place-01 is the share of the die above routing capacity in a
+global-route probe that writes no database. TAPS and the cell count of each
+setting are in synth-01.

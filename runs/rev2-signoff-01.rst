@@ -32,8 +32,10 @@ slew, load and fanout limit was met. Cell area 2.253 mm2, power 129.4 mW,
 static IR drop 0.08% with the feed points of this outline, 0 router and 0 DRC
 violations, LVS clean, and the routed netlist equals the synthesized one. The
 193 signal pins stand where the base outline has them (``own-pins``, 0
-differences), and the final cells fill 66.3% of the free core against the
-limit of 66% (``own-utilization``).
+differences), and the other four own checks passed on the final netlist
+(scan shift, reset, 0.8463 pixels per cycle, full frame). The utilization
+check, added after the run and run on its final DEF, fails: the final cells
+fill 66.3% of the free core against the limit of 66%.
 
 ECO rounds
 ----------
