@@ -100,8 +100,10 @@ Plan review
      - floorplan check on the placed design: 56.8 percent in the base outline
        (run route-03), 63.0 percent in the second revision (run rev2-place-01),
        which routes clean once its cut comes out of the coordinate channel
-       alone (run rev2-route-01); the final cells of signoff-05 stand at 59.7
-       percent of the base outline's free core
+       alone (run rev2-route-01); the final cells stand at 59.3 percent of
+       the base outline's free core (run signoff-08) and at 66.3 percent in
+       the second revision (run rev2-signoff-01), both over their targets,
+       which the outline of 3165.60 x 1980.72 um would meet
    * - 9
      - The side columns held over a quarter of the free core but few cells, so
        the bank channels reached 74 to 79 percent density in the base outline.
