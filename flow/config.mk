@@ -19,10 +19,12 @@ export CORNERS = slow fast
 # floorplan
 # The die follows the synthesized cell area, grown by the tree, scan and repair,
 # at the target utilization of the free core. LDC_SYNTH_AREA_UM2 overrides the
-# netlist's own area, and LDC_REVISION = 2 cuts the south strip.
+# netlist's own area, and LDC_REVISION = 2 cuts the south strip. The growth is
+# that of the final cells in runs signoff-08 (1.291) and rev2-signoff-01
+# (1.302), taps, trees, scan, repair and ECO included, rounded up.
 export CORE_MARGIN = 30
 export LDC_SYNTH_AREA_UM2 ?=
-export LDC_AREA_GROWTH = 1.26
+export LDC_AREA_GROWTH = 1.31
 export LDC_UTILIZATION = 0.58
 export LDC_DIE_ASPECT = 1.6
 export LDC_REVISION ?= 1

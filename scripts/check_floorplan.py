@@ -12,10 +12,10 @@ from pathlib import Path
 # targets
 UTILIZATION = 0.58
 REVISION_UTILIZATION = 0.66
-# Growth from the synthesized to the placed cell area with scan, trees and
-# repair, about 26 percent on run route-02: the outline fixed at RTL freeze.
-# The plan's first estimate was 1.18.
-AREA_GROWTH = 1.26
+# Growth from the synthesized to the final cell area with scan, trees, repair
+# and ECO: 1.291 in run signoff-08 and 1.302 in run rev2-signoff-01. The plan's
+# first estimate was 1.18, and the outline of run route-03 used 1.26.
+AREA_GROWTH = 1.31
 ASPECT = 1.6
 CORE_INSET = 30.0
 EAST_COLUMN = 100.0
