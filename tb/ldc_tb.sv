@@ -11,6 +11,11 @@ module ldc_tb;
   localparam int DRAIN_CYCLES = 512;
   localparam int STALL_SETTLE_CYCLES = 256;
   localparam int STALL_TIMEOUT_CYCLES = 4000;
+  localparam int CADENCE_SETTLE_CYCLES = 64;
+  localparam int GRID_CELL_CYCLES = 2;
+  localparam int LAST_GRID_CELL = 15;
+  localparam bit [13:0] GRID_WINDOW = 14'h2000;
+  localparam bit [13:0] GRID_WINDOW_END = 14'h3800;
 
   // options
   string test_name = "";
@@ -128,6 +133,24 @@ module ldc_tb;
   // second accepted value for the next read
   bit read_alternative_valid = 0;
   logic [31:0] read_alternative = 0;
+
+  // output cadence with no displacement
+  bit cadence_applies = 1;
+  bit map_flat = 1;
+  bit [31:0] programmed_frame_size = 32'h04B0_0780;
+  bit [31:0] programmed_stripe = 32'h0008_0180;
+  bit [31:0] programmed_grid_step = 32'h0064_0078;
+  int frame_width = 1920;
+  int frame_height = 1200;
+  int stripe_width = 384;
+  int stripe_overlap = 8;
+  int grid_step_x = 120;
+  int out_column = 0;
+  int out_row = 0;
+  int out_stripe = 0;
+  int out_last_cycle = 0;
+  int ready_high_cycles = 0;
+  int cadence_beats = 0;
 
   // apb requests from the program thread
   int apb_requests = 0;
@@ -460,6 +483,7 @@ module ldc_tb;
         fail($sformatf("output throughput %0.4f pixels per cycle, less than %0.3f", throughput,
                        real'(throughput_floor) / 1000.0));
     end
+    if (cadence_beats > 0) $display("bench: %0d output beats held to the stall-free cadence", cadence_beats);
     $display("bench: %0d beats checked, %0d discarded after resets, %0d cycles", beats_checked,
              beats_received - beats_checked, cycle);
     $display("BENCH PASS");
@@ -563,6 +587,82 @@ module ldc_tb;
     if (stall_armed && in_accepted > stall_input_limit)
       fail($sformatf("input beat %0d accepted while the output is stopped after beat %0d, limit %0d",
                      in_accepted - 1, stall_after, stall_input_limit));
+  end
+
+  // output cadence
+  // With no displacement a window moves to the next word every third pixel, so no word waits long
+  // enough in the write buffer to force a write, and the window never stalls. Inside a stripe row
+  // only the coordinate generator's two extra cycles at a grid cell boundary can then open a gap.
+  always @(posedge clk) begin
+    if (released && !rst_n) cadence_applies = 1'b0;
+    if (m_axis_tready === 1'b1) ready_high_cycles++;
+    else ready_high_cycles = 0;
+
+    if (reset_acted && m_axis_tvalid && m_axis_tready) begin
+      int stripe_start;
+      int width;
+      int column;
+      int gap;
+      if (m_axis_tuser) begin
+        out_column = 0;
+        out_row = 0;
+        out_stripe = 0;
+      end
+      stripe_start = out_stripe * (stripe_width - stripe_overlap);
+      width = (frame_width - stripe_start < stripe_width) ? frame_width - stripe_start : stripe_width;
+      column = stripe_start + out_column;
+      gap = cycle - out_last_cycle - 1;
+
+      if (cadence_applies && map_flat && out_column > 0 && ready_high_cycles > gap + CADENCE_SETTLE_CYCLES) begin
+        if (gap > GRID_CELL_CYCLES || (gap > 0 && !(column % grid_step_x == 0 && column / grid_step_x <= LAST_GRID_CELL)))
+          fail($sformatf("with no displacement, a gap of %0d cycles before output beat %0d (frame column %0d) inside a stripe row, %0s",
+                         gap, beats_received, column,
+                         gap > GRID_CELL_CYCLES ? "longer than a grid cell boundary costs" : "not at a grid cell boundary"));
+        cadence_beats++;
+      end
+
+      out_last_cycle = cycle;
+      out_column++;
+      if (m_axis_tlast) begin
+        if (out_column != width) cadence_applies = 1'b0;
+        out_column = 0;
+        out_row++;
+        if (out_row == frame_height) begin
+          out_row = 0;
+          out_stripe++;
+        end
+      end
+    end
+  end
+
+  // configuration that the cadence depends on
+  // A grid access takes a cycle from the coordinate generator, so one during a frame ends the rule.
+  always @(posedge apb_pclk) begin
+    if (apb_psel && !apb_penable && apb_paddr >= GRID_WINDOW && apb_paddr < GRID_WINDOW_END && (!apb_pwrite || apb_paddr[2])
+        && in_accepted > 0)
+      cadence_applies = 1'b0;
+
+    if (apb_psel && !apb_penable && apb_pwrite) begin
+      case (apb_paddr[13:2])
+        12'h002: begin
+          if (in_accepted > 0) cadence_applies = 1'b0;
+          frame_width = int'(programmed_frame_size[10:0]);
+          frame_height = int'(programmed_frame_size[26:16]);
+          stripe_width = int'(programmed_stripe[8:0]);
+          stripe_overlap = int'(programmed_stripe[19:16]);
+          grid_step_x = int'(programmed_grid_step[7:0]);
+        end
+        12'h004: programmed_frame_size = apb_pwdata;
+        12'h005: programmed_stripe = apb_pwdata;
+        12'h007: programmed_grid_step = apb_pwdata;
+        12'h009, 12'h00A, 12'h00B: if (apb_pwdata != '0) map_flat = 1'b0;
+        default: begin
+          // the +0 word of a grid point holds its displacement
+          if (apb_paddr >= GRID_WINDOW && apb_paddr < GRID_WINDOW_END && !apb_paddr[2] && apb_pwdata != '0)
+            map_flat = 1'b0;
+        end
+      endcase
+    end
   end
 
   // apb master
