@@ -71,9 +71,10 @@ global_route -start_incremental
 remove_fillers
 lassign [eco_state] insts_before nets_before
 
-# Area is cheap here (two thirds of the core is free), so the repair may spend it;
-# cells that it does not change stay where they are.
-set_opt_config -area_per_period 30
+# Area keeps its default price, since the final cells count against the
+# utilization target: priced at 30, the first round of run signoff-09 spent
+# 7,590 buffers (1.7% of the cell area) on 0.05 ns beyond the margin. Cells
+# that the repair does not change stay where they are.
 repair_timing -setup -setup_margin $::env(LDC_ECO_SO_SETUP_MARGIN) -skip_cell_moves -verbose
 eco_report "after setup repair" $report
 
