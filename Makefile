@@ -5,7 +5,7 @@ JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 .PHONY: all bench bench-4state model-check test place early signoff
-.PHONY: own-checks own-scan own-reset own-throughput own-full-frame own-pins own-utilization
+.PHONY: own-checks own-scan own-reset own-throughput own-full-frame own-pins own-utilization own-mutants
 
 all: bench synth
 
@@ -50,7 +50,7 @@ signoff: synth pnr-finish
 # the project's own checks of the final netlist and of a full frame
 OWN_NETLIST ?= $(PNR_ECO_RESULTS)/6_final.v
 OWN_CHAINS ?= $(PNR_REPORTS)/scan_chains.txt
-OWN_CHECKS = own-scan own-reset own-throughput own-full-frame own-utilization
+OWN_CHECKS = own-scan own-reset own-throughput own-full-frame own-utilization own-mutants
 ifeq ($(LDC_REVISION),2)
 OWN_CHECKS += own-pins
 endif
@@ -75,6 +75,10 @@ own-utilization:
 	python3 scripts/check_floorplan.py --final --def $(PNR_ECO_RESULTS)/6_final.def \
 	  --plan $(PNR_REPORTS)/floorplan.json --config flow/config.mk --platform $(PNR_PLATFORM) \
 	  --pending signoff/pending
+
+# survivors of sign-off's mutants check that its own proof left undecided
+own-mutants:
+	python3 scripts/prove_mutants.py
 
 # the second revision's signal pins against the base outline's final layout
 OWN_BASE_DEF ?= build/pnr/results/ihp-sg13g2/colyton_ldc/eco/6_final.def

@@ -4,12 +4,13 @@ COLYTON-LDC own checks
 The sign-off command judges the block against its configuration, but it does
 not shift the scan chains, start the netlist from an unknown state, record the
 throughput of the final netlist, send a full frame, measure utilization by
-the project's definition or compare the pins of the two revisions. Six checks
-of the project's own cover these. Three run on the final netlist of the layout
-flow, one on the RTL, one on the final DEF and one on both revisions' final
+the project's definition or compare the pins of the two revisions, and its
+mutants check leaves mutants undecided that change no output. Seven checks of
+the project's own cover these. Three run on the final netlist of the layout
+flow, two on the RTL, one on the final DEF and one on both revisions' final
 DEF.
 
-``make own-checks`` runs the first five, and ``own-pins`` as well with
+``make own-checks`` runs all but ``own-pins``, and ``own-pins`` as well with
 ``LDC_REVISION=2``. ``make signoff`` runs them after the sign-off command. Each also has a target of its own. A check prints one result
 line that starts with its target name and ``PASS`` or ``FAIL``, and exits
 non-zero on a failure. A missing or unreadable input is a failure. Everything
@@ -40,6 +41,8 @@ target                design      reads                            passes when
                                                                    revision has the base's layer,
                                                                    shape, orientation, x and distance
                                                                    from the north edge
+``own-mutants``       RTL         RTL, mutations in the script     each listed mutant is proved to
+                                                                   change no output of its module
 ====================  ==========  ===============================  ====================================
 
 The netlist is ``6_final.v`` in the results folder of the layout flow, and the
@@ -165,3 +168,58 @@ Utilization
 the final DEF (``--final``). The free core is the core less the macros, their
 halos and the hard blockages, and the cells are every standard cell but fill
 and decap. The same items run on the placed design in ``make pnr-check``.
+
+Mutants that change no output
+-----------------------------
+
+The sign-off's mutants check replaces a mutant that changes no output only
+when its own proof decides that within about a minute, which it does not for
+six of the block's survivors. ``own-mutants`` (``scripts/prove_mutants.py``)
+proves these six in the module that holds each one, against the unchanged
+module, from the RTL.
+
+======  ==========================================  ===================================
+mutant  change                                      proved in
+======  ==========================================  ===================================
+3       ``operand_rho_square`` without reset        ``ldc_coord_plane``
+5       ``gain_product[11]`` stuck at 1             ``ldc_filter``
+14      ``stage3`` of the request synchronizer      ``ldc_regs``
+        without reset
+17      ``start_early`` without reset               ``ldc_cache_ctrl``
+26      ``head_bank[2]`` stuck at 0 in the match    ``ldc_axis_in``, ``ldc_writer`` and
+        for bank 2                                  ``ldc_gather`` in turn
+99      ``decode_column`` reset to 2                ``ldc_gather`` (green plane)
+======  ==========================================  ===================================
+
+The mutated module and the original take the same inputs, both start from the
+same arbitrary state, and both resets come from a copy of
+``ldc_reset_sync``. Each reset after the first is held for at least four clock
+edges, as the specification asks, and the two synchronizer chains may see a
+change of the reset port one edge apart. ``scan_en`` and ``scan_mode`` are held
+at 0, and clock gates become register enables through the gating cells' models
+of the other checks (``tb/own/clock_gates.v``). Outputs are compared in every cycle
+once the first reset has acted. The two designs share every register but the
+mutated one, and the property also requires each shared register to load the
+same value in both, so that the sharing is proved as well. ABC's register
+correspondence runs first, then its induction, property-directed reachability
+and bounded model checking race on what is left. A proof that times out or
+ends undecided fails.
+
+At the gather's own ports mutant 26 does change an output, since a free
+``word_bank`` input may be 6. Its proof therefore has three parts: the input
+stage keeps the pixel slot below 12, the writer then keeps the word's bank
+below 6, and under that assumption the gather equals the original.
+
+The equivalence tool was tried first on the same folders
+(``tools/eqcheck_mutants.sh``). It proved mutants 5 and 17, left 3 and 99
+undecided, and reported 14 and 26 as different: for 14 with a reset shorter
+than the specification allows, for 26 with a bank of 6 at the gather's input,
+which it cannot rule out by an assumption.
+
+In ``make own-mutants``, beside a sign-off run, the six proofs took 1 min 53 s. The
+check fails on changes that do reach an output: ``gain_product[20]`` stuck at 1
+(mutant ``5-bit20``) ends with a counterexample in cycle 14, and so do
+``operand_k2`` also without reset (``3-k2``), the bank 4 match in the gather
+(``26-bank4``), the writer without the slot assumption (``26-writer-open``) and
+``decode_active`` reset to 1 (``99-active``). Mutant 14 with resets of a single
+edge (``--reset-cycles 1``) fails in cycle 11.
