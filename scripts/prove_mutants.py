@@ -131,6 +131,12 @@ def run(command, log, timeout=None, cwd=None):
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd).returncode
 
 
+def yosys(work, name, lines, what):
+    (work / f"{name}.ys").write_text("\n".join(lines) + "\n")
+    if run(["yosys", "-q", "-s", f"{name}.ys"], work / f"{name}.log", cwd=work):
+        raise RuntimeError(f"{what} failed, see {name}.log")
+
+
 def sources(folder):
     files = sorted(p for p in folder.glob("*.sv") if p.name != "ldc_pkg.sv")
     return [str(CELL_MODEL), str(folder / "ldc_pkg.sv")] + [str(p) for p in files]
@@ -180,9 +186,7 @@ def elaborate(work, module, parameters, sides):
         "proc",
         "write_rtlil reset.il",
     ]
-    (work / "elaborate.ys").write_text("\n".join(lines) + "\n")
-    if run(["yosys", "-q", "-s", "elaborate.ys"], work / "elaborate.log", cwd=work):
-        raise RuntimeError("elaboration failed, see elaborate.log")
+    yosys(work, "elaborate", lines, "elaboration")
 
 
 def ports(work, side):
@@ -308,9 +312,7 @@ def miter(work, sides):
         "write_rtlil stage.il",
         "write_json stage.json",
     ]
-    (work / "stage.ys").write_text("\n".join(first) + "\n")
-    if run(["yosys", "-q", "-s", "stage.ys"], work / "stage.log", cwd=work):
-        raise RuntimeError("miter failed, see stage.log")
+    yosys(work, "stage", first, "miter")
 
     second = ["read_rtlil stage.il", "cd harness"] + state_names(work) + [
         "cd ..",
@@ -321,9 +323,7 @@ def miter(work, sides):
         "opt_clean",
         "write_aiger -ascii -zinit -map miter.map miter.aag",
     ]
-    (work / "miter.ys").write_text("\n".join(second) + "\n")
-    if run(["yosys", "-q", "-s", "miter.ys"], work / "miter.log", cwd=work):
-        raise RuntimeError("miter failed, see miter.log")
+    yosys(work, "miter", second, "miter")
 
 
 def state_names(work):
