@@ -31,6 +31,7 @@ signoff-07       f8b02a3   sign-off   -0.004      -0.004      -0.007     +0.030 
 pc_t1            38668e8   routed     -0.127      -0.127      -0.179     n/a       0 edges   0    n/a
 rev2-signoff-01  f8b02a3   sign-off   -0.128      -0.128      -0.674     +0.041    n/a       0    2.253
 signoff-08       73c25f3   sign-off   +0.085      +0.085      0          +0.060    n/a       0    2.235
+rev2-signoff-02  7eccbec   sign-off   +0.106      +0.106      0          +0.034    n/a       0    2.251
 ===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
@@ -45,7 +46,8 @@ sign-off's extraction read -0.109 ns before any ECO, record signoff-05). Trial
 pc_t1 is the base layout of signoff-07 rebuilt from global placement with the
 port buffers at their pins, judged by sign-off's slack check alone before any
 ECO. Run rev2-signoff-01 is the second revision, whose layout was built at
-f8b02a3 and signed off at 73c25f3. Routed slacks are the layout tool's after
+f8b02a3 and signed off at 73c25f3. Run rev2-signoff-02 is the second revision
+on the die sized for the final cells. Routed slacks are the layout tool's after
 its ECO; sign-off reads them worse (run signoff-01). From place-03 on, the
 overflow column gives the gcell edges left short by global routing. The
 overflow of place-01 is the share of the die above routing capacity in a
