@@ -54,6 +54,7 @@ export MAKE_TRACKS = $(LDC_FLOW)/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(LDC_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(LDC_FLOW)/pdn.tcl
+export TAPCELL_TCL = $(LDC_FLOW)/tapcell.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
