@@ -93,17 +93,19 @@ Plan review
        as free.
      - high
      - The trial die came from the first synthesis's area plus 18 percent at 58
-       percent. At RTL freeze the outline follows the measured growth of 26
-       percent: 3134.88 x 1961.82 um, with channel heights by each channel's
-       routed cell area. Slots between macro backs are abutted or blocked, and
-       utilization has its own definition and check.
-     - floorplan check on the placed design: 56.8 percent in the base outline
-       (run route-03), 63.0 percent in the second revision (run rev2-place-01),
-       which routes clean once its cut comes out of the coordinate channel
-       alone (run rev2-route-01); the final cells stand at 59.3 percent of
-       the base outline's free core (run signoff-08) and at 66.3 percent in
-       the second revision (run rev2-signoff-01), both over their targets,
-       which the outline of 3165.60 x 1980.72 um would meet
+       percent. At RTL freeze the outline followed the growth of 26 percent
+       measured at placement, and since runs signoff-08 and rev2-signoff-01 it
+       follows the growth of the final cells, 1.31 (measured 1.291 and 1.302):
+       3173.76 x 1984.50 um, 3173.76 x 1863.54 um in the second revision, with
+       channel heights by each channel's routed cell area. Slots between macro
+       backs are abutted or blocked, and utilization has its own definition and
+       check.
+     - own-utilization on the final DEF: 57.8 percent in the base outline (run
+       signoff-10) and 63.7 percent in the second revision (run
+       rev2-signoff-02); on the earlier die of 3134.88 x 1961.82 um the final
+       cells stood at 59.3 and 66.3 percent (runs signoff-08 and
+       rev2-signoff-01); the second revision routes clean once its cut comes
+       out of the coordinate channel alone (run rev2-route-01)
    * - 9
      - The side columns held over a quarter of the free core but few cells, so
        the bank channels reached 74 to 79 percent density in the base outline.
