@@ -54,8 +54,9 @@ and bottom edge (``cut_rows -halo_width_y`` in the flow's own tap-cell step).
 Trial tr_rows, the base flow from the same netlist with that change, routed
 with 0 router violations and +0.209 ns of setup by the layout tool's own timer
 (+0.194 ns in this run), on 1% fewer row sites. Sign-off's DRC check on its
-routed design before any ECO was still running when this record was written.
-The whole run with the fix was not made.
+routed design before any ECO (``signoff run signoff/colyton_ldc.toml --only
+drc -D pnr=... -D variant=base``) passed with no violation. The whole run with
+the fix, ECO included, was not made.
 
 ECO rounds
 ----------

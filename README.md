@@ -21,7 +21,8 @@ with 27 checks passing. Setup (+0.115 ns), hold, the port-register window,
 every electrical limit, IR drop, LVS and utilization (57.8%) are met. DRC
 fails with 778 violations of rule NW.b1 along the back edge of the R slice's
 SRAM row, where a flipped standard-cell row starts 2.18 um from the macros.
-The rows now stop one row height short of every macro edge (trial tr_rows);
+The rows now stop one row height short of every macro edge, and trial
+tr_rows, routed with that change, passes sign-off's DRC check before its ECO;
 the whole run with that change has not been made.
 The second revision (run rev2-signoff-02, layout of commit 7eccbec) passes 27
 checks, setup (+0.106 ns) and DRC among them; its verdict was FAIL only on its
@@ -100,9 +101,9 @@ Open, each with its figure in `signoff/pending` or in runs/:
 
 - DRC in the base outline: 778 NW.b1 violations on the back edge of the R
   slice's SRAM row (run signoff-10). The rows are now cut one row height from
-  every macro edge. Trial tr_rows routed with that change, but sign-off's DRC
-  check on it had not ended when this was written. Both revisions still need
-  a whole run with it, which moves every layout figure;
+  every macro edge. Trial tr_rows, routed with that change, passes sign-off's
+  DRC check before its ECO. Both revisions still need a whole run with it,
+  which moves every layout figure;
 - mutants: 22 of 30 caught (bar 26). Six survivors change no output, proved by
   `make own-mutants` where the check's own proof stays undecided, hence a
   'tool:' row. Survivors 18, 31 and 91 change only SRAM pins, which a bench
