@@ -102,7 +102,7 @@ Plan review
        check.
      - own-utilization on the final DEF: 57.8 percent in the base outline (run
        signoff-10) and 63.7 percent in the second revision (run
-       rev2-signoff-02); on the earlier die of 3134.88 x 1961.82 um the final
+       rev2-signoff-03); on the earlier die of 3134.88 x 1961.82 um the final
        cells stood at 59.3 and 66.3 percent (runs signoff-08 and
        rev2-signoff-01); the second revision routes clean once its cut comes
        out of the coordinate channel alone (run rev2-route-01)

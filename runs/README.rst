@@ -34,6 +34,7 @@ signoff-08       73c25f3   sign-off   +0.085      +0.085      0          +0.060 
 rev2-signoff-02  7eccbec   sign-off   +0.106      +0.106      0          +0.034    n/a       0    2.251
 signoff-09       7eccbec   ECO        n/a         n/a         n/a        n/a       n/a       n/a  2.319
 signoff-10       519cc75   sign-off   +0.115      +0.115      0          +0.005    n/a       778  2.261
+rev2-signoff-03  519cc75   sign-off   +0.105      +0.105      0          +0.039    n/a       0    2.251
 tr_rows          f0b773f   routed     +0.209      +0.209      0          +0.100    n/a       0    n/a
 ===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
@@ -54,6 +55,7 @@ on the die sized for the final cells. Run signoff-09 is the base outline on
 that die with the ECO's area priced at 30: it was stopped in its sign-off once
 its final cells measured 59.3% (record signoff-10), and its area is the
 floorplan check's. Run signoff-10 counts 778 DRC violations (rule NW.b1).
+Run rev2-signoff-03 is the second revision with the ECO of signoff-10.
 Trial tr_rows is the base flow with the rows cut back from the macros, with
 its flow's own routed figures; its DRC column is sign-off's DRC check alone,
 before any ECO. Routed slacks are the layout tool's after

@@ -16,16 +16,16 @@ colyton_ldc,timed_endpoints,79209
 colyton_ldc,wire_length_um,9.20268e+06
 colyton_ldc_rev2,bench_conflict_free_throughput,0.9701
 colyton_ldc_rev2,bench_sustained_throughput,0.8463
-colyton_ldc_rev2,cell_area_um2,2.25116e+06
+colyton_ldc_rev2,cell_area_um2,2.25103e+06
 colyton_ldc_rev2,core_area_um2,5.61343e+06
 colyton_ldc_rev2,die_area_um2,5.91443e+06
 colyton_ldc_rev2,excepted_endpoints,2374
 colyton_ldc_rev2,exceptions,20
-colyton_ldc_rev2,hold_slack_ns,0.033862
+colyton_ldc_rev2,hold_slack_ns,0.038936
 colyton_ldc_rev2,max_delays_ns,66.4516
 colyton_ldc_rev2,period_ns,6.4516
-colyton_ldc_rev2,power_mw,132.435
-colyton_ldc_rev2,setup_slack_ns,0.105813
+colyton_ldc_rev2,power_mw,132.412
+colyton_ldc_rev2,setup_slack_ns,0.105258
 colyton_ldc_rev2,synth_cells,114400
 colyton_ldc_rev2,timed_endpoints,79209
-colyton_ldc_rev2,wire_length_um,9.18494e+06
+colyton_ldc_rev2,wire_length_um,9.18188e+06

@@ -24,9 +24,9 @@ SRAM row, where a flipped standard-cell row starts 2.18 um from the macros.
 The rows now stop one row height short of every macro edge, and trial
 tr_rows, routed with that change, passes sign-off's DRC check before its ECO;
 the whole run with that change has not been made.
-The second revision (run rev2-signoff-02, layout of commit 7eccbec) passes 27
-checks, setup (+0.106 ns) and DRC among them; its verdict was FAIL only on its
-stale pending row for setup, since removed. The mutants check is open in both,
+The second revision (run rev2-signoff-03, layout of commit 519cc75) ends
+SIGNOFF OPEN with 28 checks passing, setup (+0.105 ns), hold and DRC among
+them, and every own check passes. The mutants check is open in both,
 with a 'tool:' row: the check's proof leaves six mutants that change no output
 undecided, and the own check `make own-mutants` proves them.
 
@@ -35,20 +35,20 @@ undecided, and the own check `make own-mutants` proves them.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | core clock, base | 6.4516 ns at slow, 1.08 V, 125 C | setup +0.115 ns at sign-off | 519cc75, signoff-10 |
-| core clock, second revision | 6.4516 ns at slow, 1.08 V, 125 C | setup +0.106 ns at sign-off | 7eccbec, rev2-signoff-02 |
-| hold | met at every corner | +0.005 ns (base), +0.034 ns (second revision), fast corner | signoff-10; rev2-signoff-02 |
-| port-register clock window | within 0.5 ns of the mean | 0.476 ns (base), 0.219 ns (second revision) | signoff-10; rev2-signoff-02 |
-| DRC | no violation | 778 NW.b1 (base, open); 0 (second revision) | signoff-10; rev2-signoff-02 |
-| sustained throughput, 3-pixel map | at least 0.8 pixel per cycle | 0.8463 (RTL and the base's final netlist) | signoff-10 |
+| core clock, second revision | 6.4516 ns at slow, 1.08 V, 125 C | setup +0.105 ns at sign-off | 519cc75, rev2-signoff-03 |
+| hold | met at every corner | +0.005 ns (base), +0.039 ns (second revision), fast corner | signoff-10; rev2-signoff-03 |
+| port-register clock window | within 0.5 ns of the mean | 0.476 ns (base), 0.219 ns (second revision) | signoff-10; rev2-signoff-03 |
+| DRC | no violation | 778 NW.b1 (base, open); 0 (second revision) | signoff-10; rev2-signoff-03 |
+| sustained throughput, 3-pixel map | at least 0.8 pixel per cycle | 0.8463 (RTL and both final netlists) | signoff-10; rev2-signoff-03 |
 | full 1920x1200 frame | at least 0.8 pixel per cycle | 0.9731 (RTL) | signoff-10, own-full-frame |
 | throughput without bank conflicts | one pixel per cycle | 0.9701 (RTL, coordinate generator's row and cell cycles included) | 36a966a, bench identity |
 | window to east output latency | at most 12 cycles | 10 cycles, checked by an RTL assertion | 36a966a, every bench run |
 | planned size | about 105,000 cells | 106,237 without buffers (TAPS = 4) | 5d8195c, synth-01 |
 | utilization, base outline | 58% | 57.8% of the final cells | 519cc75, signoff-10 |
-| utilization, second revision | at most 66% | 63.7% of the final cells | 7eccbec, rev2-signoff-02 |
-| kept pins, second revision | west, east and north pins unmoved | 193 of 193 at the base's distance from the north edge | rev2-signoff-02, own-pins |
-| static IR drop | at most 3% per rail | 0.13% (base, 132.9 mW) and 0.07% (second revision, 132.4 mW), fed at the chip's TopMetal2 crossings every 151.2 um | signoff-10; rev2-signoff-02 |
-| signal layers | Metal1 to Metal5 | held by sign-off's routing check | signoff-10; rev2-signoff-02 |
+| utilization, second revision | at most 66% | 63.7% of the final cells | 519cc75, rev2-signoff-03 |
+| kept pins, second revision | west, east and north pins unmoved | 193 of 193 at the base's distance from the north edge | rev2-signoff-03, own-pins |
+| static IR drop | at most 3% per rail | 0.13% (base, 132.9 mW) and 0.07% (second revision, 132.4 mW), fed at the chip's TopMetal2 crossings every 151.2 um | signoff-10; rev2-signoff-03 |
+| signal layers | Metal1 to Metal5 | held by sign-off's routing check | signoff-10; rev2-signoff-03 |
 | pins | none on the south edge or in the south 6% | held by the floorplan check | 1f0ce7b, route-03 |
 | coverage | 90% of lines and branches | 99.0% of lines, 97.4% of branches | signoff-10 |
 | mutants | 26 of 30, 14 of 20 in control | 22 of 30 (open, 'tool:' row), 18 of 20; the six undecided survivors proved by own-mutants | signoff-10; own-mutants at 8eb57f7 |
@@ -65,7 +65,7 @@ trees, scan, repair and ECO included, rounded up to 1.31. At 58% of the free
 core and 1.6:1 that gives a die of 3173.76 x 1984.50 um (free core 3.913
 mm2), and 3173.76 x 1863.54 um for the second revision. The final cells
 measured 2.261 mm2 in the base (57.8%, run signoff-10) and 2.251 mm2 in the
-second revision (63.7% against at most 66%, run rev2-signoff-02). The earlier
+second revision (63.7% against at most 66%, run rev2-signoff-03). The earlier
 die of 3134.88 x 1961.82 um, sized from the growth at placement (1.26), put the
 final cells at 59.3% and 66.3%.
 
@@ -90,7 +90,7 @@ the equivalence check), the routed netlist's equivalence to the RTL,
 abstracts (`make pnr-abstract`), and the second revision's sign-off
 configuration (`signoff/colyton_ldc_rev2.toml`, `make signoff LDC_REVISION=2`).
 
-Closed in runs signoff-10 and rev2-signoff-02: utilization in both revisions
+Closed in runs signoff-10, rev2-signoff-02 and rev2-signoff-03: utilization in both revisions
 (the die sized for the final cells, and the ECO no longer buying slack beyond
 its margin with area), setup in the second revision (its filter misses went
 with the larger die), and mutant 28 (a bench check of the output cadence with
