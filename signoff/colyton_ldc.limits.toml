@@ -89,3 +89,8 @@ load_ff = 20.0
 figure = "bench_sustained_throughput"
 min = 0.8
 
+
+# outline fixed at RTL freeze: 58% utilization of the final cells at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 6300000
