@@ -94,6 +94,8 @@ export LDC_ECO_SETUP_MARGIN = 0.2
 export LDC_ECO_HOLD_MARGIN = 0.05
 # sign-off-extraction ECO: setup slack that the resizing aims to keep in hand
 export LDC_ECO_SO_SETUP_MARGIN = 0.1
+# hold slack that it keeps at ends that would miss it, at every corner
+export LDC_ECO_SO_HOLD_MARGIN = 0.03
 
 # sign-off reads the far end of a 2 mm tree net 30% slower than the ECO's timer
 # (2.57 ns against 1.98), so that ECO repairs slew with a wider margin

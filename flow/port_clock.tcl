@@ -7,7 +7,9 @@ proc port_clock_is_register {inst} {
   return [string match sg13g2_*df* [[$inst getMaster] getName]]
 }
 
-# registers reached from the pixel ports through logic alone
+# registers reached from the pixel ports through logic alone, and the ends of
+# the core clock's scan chains, which sign-off counts as port registers in the
+# functional mode too (the end of chain 9 set 0.476 ns in run signoff-10)
 proc port_clock_registers {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -16,7 +18,9 @@ proc port_clock_registers {} {
   set backward {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if { ![regexp {^(s_axis_|m_axis_)} $name] || [$bterm getNet] == "NULL" } {
+    set pixel_port [regexp {^(s_axis_|m_axis_)} $name]
+    set scan_port [regexp {^scan_(in|out)\[([0-9]|1[0-4])\]$} $name]
+    if { !($pixel_port || $scan_port) || [$bterm getNet] == "NULL" } {
       continue
     }
     if { [$bterm getIoType] eq "INPUT" } {
