@@ -6,7 +6,7 @@
 # wires of the fast one. Unchanged cells keep their place and their nets their
 # wires; new, resized and moved cells are legalized, and every net that they
 # reach or whose pins changed is routed again. Hold is repaired only where an
-# end misses. The result is this variant's
+# end misses its margin. The result is this variant's
 # 6_1_fill.odb, from which the flow's final report and GDS steps go on.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../$::env(LDC_ECO_FROM)/6_final.odb ../$::env(LDC_ECO_FROM)/6_final.sdc
@@ -92,8 +92,10 @@ if { [llength $tree_buffers] > 0 } {
 eco_report "after slew and load repair" $report
 
 repair_timing -setup -setup_margin $::env(LDC_ECO_SO_SETUP_MARGIN) -skip_cell_moves -verbose
-if { [worst_slack -min] < 0 } {
-  repair_timing -hold -hold_margin 0 -hold_missed_only -verbose
+# Hold keeps a margin: with none, the routed layout of run signoff-10 read
+# +0.005 ns at the fast corner after the last round.
+if { [worst_slack -min] < $::env(LDC_ECO_SO_HOLD_MARGIN) } {
+  repair_timing -hold -hold_margin $::env(LDC_ECO_SO_HOLD_MARGIN) -hold_missed_only -verbose
 }
 eco_report "after the repair, on the old wires" $report
 
