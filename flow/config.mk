@@ -72,8 +72,10 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
 export POST_CTS_TCL = $(LDC_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LDC_SRAM_CLOCK_LEAD = 0.8
-# pixel-port registers later than this after the mean move up their clock path
-export LDC_PORT_CLOCK_WINDOW = 0.25
+# Port registers later than this after the mean move up their clock path. On
+# run signoff-10's layout, sign-off's extraction put some up to 0.27 ns later
+# against the mean than the estimate at this stage, and the limit is 0.5 ns.
+export LDC_PORT_CLOCK_WINDOW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 # sign-off extracts at 12% over the flow's nominal wires, so repairs keep a margin on slew and load
 export SLEW_MARGIN = 20
