@@ -5,7 +5,8 @@ The plan of COLYTON-LDC was reviewed twice against its requirements before
 design work, by working concrete cases through it. Every finding below changed
 the plan or the specification. The last column names the bench run, model or
 layout run that shows the fix. A run named there that does not exist yet says
-so.
+so. For the high findings of function it also names the fault that sign-off's
+faults check plants in a copy of the RTL, which that bench run must fail.
 
 Plan review
 -----------
@@ -36,7 +37,10 @@ Plan review
        required 0.8.
      - high
      - The FIFO is sized to the credit round trip, 16 entries.
-     - bench runs ``workload`` (sustained_throughput) and ``handshake``
+     - bench run ``identity`` (output cadence), which fails with the planted
+       fault ``output_fifo_ten``. Runs ``workload`` and ``handshake`` pass with
+       that fault. The sustained_throughput of ``workload`` then falls to 0.706,
+       below the goal of 0.8, which the run itself does not check.
    * - 3
      - A latency goal on a bench figure could not be measured, because the
        bench cannot see the window address register.
@@ -54,8 +58,9 @@ Plan review
        An early TUSER or a wrong row length closes the stripe at the last
        complete row, a short row is padded, the cache control clamps and releases
        there, and ERROR is set.
-     - bench runs ``malformed`` and ``reset_core``, message model with a stripe
-       closed early
+     - bench run ``malformed``, which fails with the planted fault
+       ``early_tuser_stripe_open``, bench run ``reset_core`` (pixels dropped
+       until TUSER) and the message model with a stripe closed early
    * - 5
      - Frame starts depended on the APB domain, and each reset alone broke the
        crossing. With apb_presetn held, a snapshot request at TUSER is never
@@ -67,7 +72,9 @@ Plan review
        waits for the APB domain. An access in flight at a core reset ends with
        PSLVERR within a stated bound. Each reset lasts at least 4 cycles of each
        clock.
-     - bench runs ``reset_core``, ``reset_apb``, ``reset_both`` and ``crossing``
+     - bench run ``crossing`` (core reset during an access), which fails with
+       the planted fault ``core_reset_hidden_from_bridge``, and bench runs
+       ``reset_core``, ``reset_apb`` and ``reset_both``
    * - 6
      - Grid words were written in place during a frame. A map of 1326 accesses
        takes longer than the gap between frames, and stripes 0 and 1 share grid
@@ -148,7 +155,12 @@ Second review
      - high
      - The arrival logic takes the input-side queue entry. Row start, clamp and
        release keep the output-side entry until that frame's last output row.
-     - bench run ``frames`` (height 30, then 20, then 30) and the message model
+     - bench run ``counterexamples`` (a frame of two stripes cut in its last
+       stripe by a narrower frame), which fails with the planted fault
+       ``cache_control_input_entry``, and the message model. Run ``frames``
+       passes with that fault, because the clamp follows the row count that the
+       input side reports for each stripe, and a well-formed frame's last
+       stripe is set up before the next TUSER arrives.
    * - 12
      - An APB reset during a write could clear held address and data bits at
        different times while the synchronized request was still high, so the

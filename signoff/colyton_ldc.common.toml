@@ -94,3 +94,24 @@ reason = "the coordinate unit's record queue reads the recoded plane registers, 
 # are left out, as a release run leaves them out above 10,000 cells.
 [decks]
 extra_rules = false
+
+# faults of the design review's high findings, each caught by one bench run
+[[fault]]
+name = "output_fifo_ten"
+patch = "tests/faults/output_fifo_ten.patch"
+fails = "bench:run/test=identity"
+
+[[fault]]
+name = "early_tuser_stripe_open"
+patch = "tests/faults/early_tuser_stripe_open.patch"
+fails = "bench:run/test=malformed"
+
+[[fault]]
+name = "core_reset_hidden_from_bridge"
+patch = "tests/faults/core_reset_hidden_from_bridge.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+name = "cache_control_input_entry"
+patch = "tests/faults/cache_control_input_entry.patch"
+fails = "bench:run/test=counterexamples"

@@ -766,6 +766,23 @@ def counterexamples():
     assert all(width % 3 == 1 for _, width in dense.stripes())
     case.send(make_frame(case, dense) + make_frame(case, dense))
     case.wait_output()
+
+    # stripe geometry from the output entry, the last stripe cut in its second row
+    # The cutting frame is narrower and its TUSER arrives before the output side sets up the
+    # cut stripe, which must still take the start and width of its own frame.
+    early = ldc.Config.make(56, 8, 32, 8, 8, 4, center=(28, 4), k1=(-900, 1400, 600))
+    late = ldc.Config.make(44, 10, 24, 4, 8, 4, center=(20, 5), k1=(1100, -700, 1900))
+    case.write(ldc.CTRL, 1)
+    case.poll_idle()
+    case.load_map(shear_map(case.rng, 800, (1, 0, -1)), used_points(early, late))
+    case.write(ldc.CTRL, 0)
+    case.configure(early)
+    (_, first_width), (_, last_width) = early.stripes()
+    frame = make_frame(case, early)
+    case.send(frame[:1])
+    case.configure(late)
+    case.send(frame[1:early.frame_height * first_width + last_width + 5] + make_frame(case, late))
+    case.wait_output()
     return case
 
 
