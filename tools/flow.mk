@@ -19,6 +19,8 @@ PNR_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The netlist enters as the flow's synthesis result. Make may not rebuild that
 # file from the RTL sources (-o), so a new netlist clears the variant instead.
+# A netlist and SDC that are only newer, with the content that the variant was
+# built from, keep it.
 PNR_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_WORK) FLOW_VARIANT=$(PNR_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
@@ -27,10 +29,12 @@ PNR_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 .PHONY: pnr-final-image pnr-cts pnr-grt pnr-route pnr-finish pnr-floorplan pnr-place pnr-def pnr-image pnr-congestion pnr-check pnr-times pnr-view pnr-clean
 
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC)
-	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(PNR_OBJECTS)
-	mkdir -p $(PNR_RESULTS)
-	cp $(PNR_NETLIST) $@
-	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	if cmp -s $(PNR_NETLIST) $@ && cmp -s $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; then \
+	  echo "pnr: netlist and SDC unchanged, variant $(PNR_VARIANT) kept"; touch -h $@ $(PNR_RESULTS)/1_2_yosys.sdc; \
+	else \
+	  rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(PNR_OBJECTS) && mkdir -p $(PNR_RESULTS) \
+	    && cp $(PNR_NETLIST) $@ && cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; \
+	fi
 
 pnr-floorplan: $(PNR_RESULTS)/1_2_yosys.v
 	$(PNR_MAKE) floorplan
@@ -124,11 +128,51 @@ PNR_ECO_TO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/colyton_ldc/$(PNR_ECO_TO)
 PNR_ECO_FROM_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/colyton_ldc/$(PNR_ECO_FROM)
 PNR_ECO_MAKE = $(PNR_MAKE) FLOW_VARIANT=$(PNR_ECO_TO) LDC_ECO_FROM=$(PNR_ECO_FROM) LDC_ECO_RC=$(PNR_ECO_RC)/parasitics
 
-.PHONY: pnr-eco pnr-eco-rc pnr-eco-signoff pnr-eco-round
+# The rounds run again only when an input's content differs from the record
+# that the last complete run left in the eco variant (eco_inputs.txt), since a
+# fresh checkout makes every source newer than the build. The record holds the
+# base variant's final files, the sign-off extraction's configuration and kit
+# rules, the ECO script and flow settings, the flow scripts and platform, and
+# the tools' versions. Remove it to force the rounds.
+PNR_ECO_STAMP = $(PNR_ECO_RESULTS)/eco_inputs.txt
+PNR_ECO_CONFIGS = $(PNR_SIGNOFF_CONFIG) $(addprefix $(PNR_ROOT)/,$(shell sed -n 's/^include *= *//p' $(PNR_SIGNOFF_CONFIG) | tr -d '[],"'))
+PNR_ECO_INPUTS = $(addprefix $(PNR_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 1_2_yosys.v 1_2_yosys.sdc) \
+  $(PNR_ECO_CONFIGS) $(PNR_ROOT)/design.json $(PNR_ROOT)/tools/eco_signoff.tcl $(PNR_ROOT)/flow/config.mk \
+  $(PNR_SDC) $(PNR_ROOT)/constraints/func.sdc /opt/signoff $(PNR_PLATFORM) $(FLOW_HOME)/scripts $(FLOW_HOME)/Makefile \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+PNR_ECO_DIGEST = { python3 $(PNR_ROOT)/scripts/input_digest.py --root $(PNR_ROOT) $(sort $(PNR_ECO_INPUTS)) \
+  && echo "settings threads=$(PNR_THREADS) aim=$(PNR_AIM) revision=$(LDC_REVISION) rounds=$(PNR_ECO_FIRST),$(PNR_ECO_SECOND),$(PNR_ECO_VARIANT)" \
+  && echo "layout tool $$($(PNR_EXE) -version 2>&1 | head -n 1)" \
+  && echo "extraction $$(signoff --version 2>&1 | head -n 1), $$(openroad -version 2>&1 | head -n 1)" \
+  && echo "stream $$(klayout -v 2>&1 | head -n 1)"; }
+PNR_ECO_OUTPUTS = $(addprefix $(PNR_ECO_RESULTS)/6_final.,odb def gds v sdc)
+
+.PHONY: pnr-eco pnr-eco-rounds pnr-eco-rc pnr-eco-signoff pnr-eco-round
 pnr-eco:
+	@digest=$$($(PNR_ECO_DIGEST)) || exit 1; \
+	if [ -s $(PNR_ECO_STAMP) ] && [ "$$digest" = "$$(cat $(PNR_ECO_STAMP))" ] && ls $(PNR_ECO_OUTPUTS) > /dev/null 2>&1; then \
+	  echo "pnr-eco: inputs unchanged since the rounds that made $(PNR_ECO_VARIANT) ($(PNR_ECO_STAMP)), no round is run"; \
+	else \
+	  if [ -s $(PNR_ECO_STAMP) ]; then diff $(PNR_ECO_STAMP) <(echo "$$digest") | sed -n 's/^> /pnr-eco: changed input: /p'; \
+	  else echo "pnr-eco: no record of the inputs of $(PNR_ECO_VARIANT)"; fi; \
+	  $(MAKE) --no-print-directory pnr-eco-rounds; \
+	fi
+
+# A layout built before the record existed adopts its eco variant with
+# make pnr-eco-record, which records the present inputs without a round.
+.PHONY: pnr-eco-record
+pnr-eco-record:
+	ls $(PNR_ECO_OUTPUTS) > /dev/null
+	$(PNR_ECO_DIGEST) > $(PNR_ECO_STAMP)
+
+# The record is taken before the first round and kept only once the last has ended.
+pnr-eco-rounds:
+	rm -f $(PNR_ECO_STAMP)
+	$(PNR_ECO_DIGEST) > $(PNR_WORK)/eco_inputs.pending
 	$(MAKE) --no-print-directory pnr-eco-round PNR_ECO_FROM=$(PNR_VARIANT) PNR_ECO_TO=$(PNR_ECO_FIRST)
 	$(MAKE) --no-print-directory pnr-eco-round PNR_ECO_FROM=$(PNR_ECO_FIRST) PNR_ECO_TO=$(PNR_ECO_SECOND)
 	$(MAKE) --no-print-directory pnr-eco-round PNR_ECO_FROM=$(PNR_ECO_SECOND) PNR_ECO_TO=$(PNR_ECO_VARIANT)
+	mv $(PNR_WORK)/eco_inputs.pending $(PNR_ECO_STAMP)
 
 pnr-eco-round:
 	$(MAKE) --no-print-directory pnr-eco-rc
@@ -149,19 +193,36 @@ pnr-eco-signoff:
 	cp $(PNR_ECO_TO_RESULTS)/6_1_fill.sdc $(PNR_ECO_TO_RESULTS)/6_final.sdc
 
 # Abstracts of the final (eco) variant: a LEF and one Liberty timing view for
-# each corner, each corner in a session of its own, so that no view takes
-# another corner's delays, and from an SDC without the ports' driving cells,
-# which would otherwise enter every arc of the view.
+# each corner. Each corner runs in a session of its own, since with several
+# corners loaded the fast view took the slow corner's delays, and reads that
+# corner's parasitics from sign-off's extraction. The SDC leaves out the ports'
+# driving cells, which would otherwise enter every arc of the view. The flow
+# runs in a work folder of the views whose results link the final database, so
+# that nothing is written beside it.
 PNR_ABSTRACT_CORNERS = slow typ fast
+PNR_ABSTRACT_WORK ?= $(PNR_WORK)/abstract
+PNR_ABSTRACT_RC ?= $(PNR_ROOT)/build/signoff/$(basename $(notdir $(PNR_SIGNOFF_CONFIG)))/parasitics
+PNR_ABSTRACT_THREADS ?= 4
+PNR_ABSTRACT_RESULTS = $(PNR_ABSTRACT_WORK)/results/ihp-sg13g2/colyton_ldc/abstract
+PNR_ABSTRACT_MAKE = $(PNR_MAKE) WORK_HOME=$(PNR_ABSTRACT_WORK) FLOW_VARIANT=abstract \
+  ABSTRACT_SOURCE=7_abstract NUM_CORES=$(PNR_ABSTRACT_THREADS)
 
 .PHONY: pnr-abstract
 pnr-abstract:
-	cp $(PNR_ECO_RESULTS)/6_final.odb $(PNR_ECO_RESULTS)/7_abstract.odb
-	cp $(PNR_ECO_RESULTS)/6_final.spef $(PNR_ECO_RESULTS)/7_abstract.spef
-	grep -v '^ *set_driving_cell' $(PNR_ECO_RESULTS)/6_1_fill.sdc > $(PNR_ECO_RESULTS)/7_abstract.sdc
+	rm -rf $(PNR_ABSTRACT_WORK)
+	mkdir -p $(PNR_ABSTRACT_RESULTS)
+	ln -s $(PNR_ECO_RESULTS)/6_final.odb $(PNR_ABSTRACT_RESULTS)/7_abstract.odb
+	grep -v '^ *set_driving_cell' $(PNR_ECO_RESULTS)/6_final.sdc > $(PNR_ABSTRACT_RESULTS)/7_abstract.sdc
 	for corner in $(PNR_ABSTRACT_CORNERS); do \
-	  $(PNR_ECO_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_abstract CORNERS=$$corner || exit 1; \
-	  test -s $(PNR_ECO_RESULTS)/colyton_ldc_$$corner.lib || exit 1; \
+	  spef=$$(ls $(PNR_ABSTRACT_RC)/$${corner}_*.spef 2> /dev/null); \
+	  [ $$(echo $$spef | wc -w) = 1 ] || { echo "no single sign-off SPEF of corner $$corner in $(PNR_ABSTRACT_RC)"; exit 1; }; \
+	  ln -sfn $$spef $(PNR_ABSTRACT_RESULTS)/7_abstract.spef; \
+	  $(PNR_ABSTRACT_MAKE) do-generate_abstract CORNERS=$$corner > $(PNR_ABSTRACT_WORK)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PNR_ABSTRACT_WORK)/abstract_$$corner.log; exit 1; }; \
+	  test -s $(PNR_ABSTRACT_RESULTS)/colyton_ldc_$$corner.lib || exit 1; \
 	done
-	test -s $(PNR_ECO_RESULTS)/colyton_ldc.lef
-	rm -f $(PNR_ECO_RESULTS)/7_abstract.odb $(PNR_ECO_RESULTS)/7_abstract.spef
+	test -s $(PNR_ABSTRACT_RESULTS)/colyton_ldc.lef
+
+# the abstract's settings and tool, for the record of the views' inputs
+PNR_ABSTRACT_SETTINGS = echo "abstract corners=$(PNR_ABSTRACT_CORNERS) threads=$(PNR_ABSTRACT_THREADS)" \
+  && echo "layout tool $$($(PNR_EXE) -version 2>&1 | head -n 1)"

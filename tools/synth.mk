@@ -7,9 +7,29 @@ SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
              $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth eqcheck
+.PHONY: synth synth-build eqcheck
 
-synth: $(SYNTH_DIR)/cells.txt
+# Synthesis runs again only when an input's content differs from the record
+# of the last run (inputs.txt), not when a fresh checkout makes the sources newer.
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.txt
+SYNTH_DIGEST = { python3 scripts/input_digest.py --root $(CURDIR) tools/synth.tcl constraints/func.sdc $(SYNTH_RTL) \
+  $(SYNTH_LIBS) $(SYNTH_KIT)/sg13g2_stdcell/lef $(SYNTH_KIT)/sg13g2_sram/lef /opt/signoff/sdc.tcl scripts/cell_report.py \
+  && echo "settings taps=$(TAPS)" && echo "synthesis $$(gatesyn --version 2>&1 | head -n 1)"; }
+
+synth:
+	@digest=$$($(SYNTH_DIGEST)) || exit 1; \
+	if [ -s $(SYNTH_STAMP) ] && [ "$$digest" = "$$(cat $(SYNTH_STAMP))" ] && [ -s $(SYNTH_NETLIST) ] && [ -s $(SYNTH_DIR)/cells.txt ]; then \
+	  echo "synth: inputs unchanged since $(SYNTH_NETLIST) was written"; \
+	else \
+	  $(MAKE) --no-print-directory synth-build; \
+	fi
+
+synth-build:
+	rm -f $(SYNTH_STAMP) $(SYNTH_NETLIST)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_DIGEST) > $(SYNTH_DIR)/inputs.pending
+	$(MAKE) --no-print-directory $(SYNTH_DIR)/cells.txt
+	mv $(SYNTH_DIR)/inputs.pending $(SYNTH_STAMP)
 
 $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(SYNTH_RTL)
 	rm -f $@
