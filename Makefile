@@ -4,17 +4,20 @@ JOBS ?= 4
 # --record on the command line renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all bench bench-4state model-check test place early signoff
-.PHONY: own-checks own-scan own-reset own-throughput own-full-frame own-pins own-utilization own-mutants
+.PHONY: all bench bench-4state model-check test place early signoff signoff-run views views-build
+.PHONY: own-checks own-scan own-reset own-throughput own-full-frame own-pins own-utilization own-mutants own-views
 
 all: bench synth
 
 # LDC_REVISION = 2 builds and signs off the second revision in a folder of its own
 LDC_REVISION ?= 1
+VIEWS_DIR = build/views
 ifeq ($(LDC_REVISION),2)
 SIGNOFF_CONFIG = signoff/colyton_ldc_rev2.toml
 PNR_WORK = $(CURDIR)/build/pnr_rev2
+VIEWS_DIR = build/views_rev2
 endif
+SIGNOFF_DIR = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 PNR_SIGNOFF_CONFIG = $(CURDIR)/$(SIGNOFF_CONFIG)
 
 include tools/synth.mk
@@ -42,15 +45,63 @@ place: synth pnr-place pnr-view
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.odb.def -j $(JOBS) --out build/signoff/early
 
-signoff: synth pnr-finish
+# Each step is a make of its own, so that make -n shows the plan and runs nothing.
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory pnr-finish
 	$(MAKE) --no-print-directory pnr-eco
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory views || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
+
+# hand-off views of the final layout
+# They are built again only when an input's content differs from the record of
+# the last build (inputs.txt in the views folder).
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MODES = func shift
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(SIGNOFF_DIR)/timing/$(mode)/$(corner)/effective.sdc))
+VIEWS_INPUTS = $(addprefix $(PNR_ECO_RESULTS)/6_final.,odb sdc gds v def) \
+  $(foreach corner,$(VIEWS_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef) $(VIEWS_SDC) \
+  $(PNR_PLATFORM) $(FLOW_HOME)/scripts
+VIEWS_DIGEST = { python3 scripts/input_digest.py --root $(CURDIR) $(VIEWS_INPUTS) \
+  && echo "settings corners=$(VIEWS_CORNERS) modes=$(VIEWS_MODES)" && $(PNR_ABSTRACT_SETTINGS); }
+VIEWS_STAMP = $(VIEWS_DIR)/inputs.txt
+
+views:
+	@digest=$$($(VIEWS_DIGEST)) || exit 1; \
+	if [ -s $(VIEWS_STAMP) ] && [ "$$digest" = "$$(cat $(VIEWS_STAMP))" ]; then \
+	  echo "views: inputs unchanged since $(VIEWS_DIR) was built"; \
+	else \
+	  $(MAKE) --no-print-directory views-build; \
+	fi
+
+views-build:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/spef $(VIEWS_DIR)/sdc $(VIEWS_DIR)/logs
+	$(VIEWS_DIGEST) > $(VIEWS_DIR)/inputs.pending
+	$(MAKE) --no-print-directory pnr-abstract PNR_ABSTRACT_WORK=$(CURDIR)/$(VIEWS_DIR)/work \
+	  PNR_ABSTRACT_RC=$(CURDIR)/$(SIGNOFF_DIR)/parasitics
+	for corner in $(VIEWS_CORNERS); do \
+	  cp $(VIEWS_DIR)/work/results/ihp-sg13g2/colyton_ldc/abstract/colyton_ldc_$${corner%%_*}.lib $(VIEWS_DIR)/lib/colyton_ldc_$$corner.lib || exit 1; \
+	  cp $(VIEWS_DIR)/work/abstract_$${corner%%_*}.log $(VIEWS_DIR)/logs/ || exit 1; \
+	  cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(VIEWS_DIR)/spef/colyton_ldc_$$corner.spef || exit 1; \
+	  for mode in $(VIEWS_MODES); do \
+	    cp $(SIGNOFF_DIR)/timing/$$mode/$$corner/effective.sdc $(VIEWS_DIR)/sdc/colyton_ldc_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
+	done
+	cp $(VIEWS_DIR)/work/results/ihp-sg13g2/colyton_ldc/abstract/colyton_ldc.lef $(VIEWS_DIR)/colyton_ldc.lef
+	cp $(PNR_ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/colyton_ldc.gds
+	cp $(PNR_ECO_RESULTS)/6_final.v $(VIEWS_DIR)/colyton_ldc.v
+	rm -rf $(VIEWS_DIR)/work
+	mv $(VIEWS_DIR)/inputs.pending $(VIEWS_STAMP)
 
 # the project's own checks of the final netlist and of a full frame
 OWN_NETLIST ?= $(PNR_ECO_RESULTS)/6_final.v
 OWN_CHAINS ?= $(PNR_REPORTS)/scan_chains.txt
-OWN_CHECKS = own-scan own-reset own-throughput own-full-frame own-utilization own-mutants
+OWN_CHECKS = own-scan own-reset own-throughput own-full-frame own-utilization own-mutants own-views
 ifeq ($(LDC_REVISION),2)
 OWN_CHECKS += own-pins
 endif
@@ -85,3 +136,7 @@ OWN_BASE_DEF ?= build/pnr/results/ihp-sg13g2/colyton_ldc/eco/6_final.def
 
 own-pins:
 	python3 scripts/compare_pins.py $(OWN_BASE_DEF) $(PNR_ECO_RESULTS)/6_final.def
+
+# hand-off views against the port budgets and the final layout's pins
+own-views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_ECO_RESULTS)/6_final.def

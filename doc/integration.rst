@@ -7,6 +7,43 @@ without a south strip of 6% of the base height. The west, east and north pins
 have the same coordinates in both. This document lists what the chip needs to
 know to place, feed, clock, constrain and program the block.
 
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into
+``build/views`` (``build/views_rev2`` with ``LDC_REVISION=2``), and
+``make signoff`` leaves them built after the sign-off run. They are built from
+the final database and from sign-off's own extraction and constraints, and
+none is kept in the repository.
+
+=======================================  ========================  ==========  ================
+file                                     view                      corner      mode
+=======================================  ========================  ==========  ================
+``colyton_ldc.gds``                      layout, SRAMs included
+``colyton_ldc.lef``                      abstract: size, pins,
+                                         blockages
+``colyton_ldc.v``                        final netlist, scan
+                                         stitched
+``lib/colyton_ldc_slow_1p08V_125C.lib``  timing abstract           slow        ``func``
+``lib/colyton_ldc_typ_1p20V_25C.lib``    timing abstract           typical     ``func``
+``lib/colyton_ldc_fast_1p32V_m40C.lib``  timing abstract           fast        ``func``
+``spef/colyton_ldc_CORNER.spef``         parasitics of sign-off's  each of     any
+                                         extraction                the three
+``sdc/colyton_ldc_MODE_CORNER.sdc``      constraints as sign-off   each of     ``func``,
+                                         read them                 the three   ``shift``
+=======================================  ========================  ==========  ================
+
+The slow corner is 1.08 V and 125 C with maximum RC, the typical corner 1.20 V
+and 25 C, and the fast corner 1.32 V and -40 C with minimum RC. Each Liberty
+abstract is written in a session of its own from the functional constraints
+without the ports' driving cells, and with that corner's SPEF. The SDC files
+are written by the sign-off timer for each mode and corner. Their port delays
+refer to a register clock pin inside the block that arrives at the mean
+(``-reference_pin``), so they serve flat timing of the chip with the netlist
+and SPEF. With the Liberty abstract the budgets below apply instead.
+``own-views`` (own checks, "Hand-off views") holds the slow abstract to these
+budgets and the LEF pins to the final DEF.
+
 Pins and edges
 --------------
 
@@ -42,6 +79,15 @@ interface            clock           budget outside    notes
 and must be held for at least 4 cycles of each clock. The drivers assumed at
 every port are ``sg13g2_buf_4`` with a load of 20 fF.
 
+``apb_prdata`` is driven from the core's held read data on ``clk``, so its
+arcs in the abstract start at ``clk``. It is bounded by one ``apb_pclk``
+period and sampled only after the synchronized acknowledge. The abstracts leave
+out the constraints' exceptions with ``-through`` or ``-to`` and the bounds of
+the crossings, so the chip's timing must take the crossings from the
+constraints above, not from the abstract. The abstracts hold no arcs for
+``scan_en`` and ``scan_mode``, which the functional mode holds at 0, and none for
+the unread input bits and the constant output bits.
+
 Power
 -----
 
@@ -56,6 +102,18 @@ exactly these points (generated into the sign-off configuration by
 ``scripts/power_sources.py`` from the routed DEF). The chip's own drop above
 them comes on top of this budget and must be shared out at the chip level.
 
+========  ==================  ===========  ============  ===============
+revision  feed points VDD,    power        worst drop    run
+          VSS
+========  ==================  ===========  ============  ===============
+base      533, 492            132.9 mW     0.129% (VDD)  signoff-10
+second    492, 492            132.4 mW     0.074% (VDD)  rev2-signoff-03
+========  ==================  ===========  ============  ===============
+
+The power is that of the workload run at the typical corner and the nominal
+clock periods. The drop was analysed at that corner only, and the chip must
+allow for the slow corner's higher leakage and its own workload.
+
 Clocks
 ------
 
@@ -67,6 +125,65 @@ beside the macro, which gives the SRAM read paths that time. Port budgets count
 from the registers' mean arrival, so the chip must present ``clk`` at the pin
 with the latency that its own tree balances against that mean. ``apb_pclk``
 has a small tree of its own near the north pins.
+
+The abstracts give the block's insertion delay as clock tree path arcs at the
+clock pins. The maximum is the latest register and the minimum the earliest
+SRAM clock pin. The chip's tree must take the maximum as the block's latency,
+which is what the port check assumes. The figures below are read at an ideal
+edge on the pin.
+
+==========  ==============  ===========================  ===========================  ==============
+revision    corner          ``clk`` min / max (ns)       ``apb_pclk`` min / max (ns)  sign-off mean
+==========  ==============  ===========================  ===========================  ==============
+base        slow            1.852 / 3.527                0.504 / 0.522                3.108 ns
+base        typical         1.249 / 2.268                0.329 / 0.345
+base        fast            0.897 / 1.600                0.237 / 0.251
+second      slow            1.960 / 3.601                0.494 / 0.506                3.050 ns
+second      typical         1.301 / 2.306                0.319 / 0.326
+second      fast            0.918 / 1.573                0.225 / 0.232
+==========  ==============  ===========================  ===========================  ==============
+
+The base figures are from run signoff-10 and the second revision's from run
+rev2-signoff-03. The sign-off mean is the mean ``clk`` arrival at the
+registers at the slow corner (figure ``clock_latency_ns``). It lies about
+0.4 ns before the abstract's maximum, so a chip balanced to the maximum gives
+the inputs that much less and the outputs that much more than the budgets
+above. At the maximum the least margin of a pixel port is 0.199 ns
+(``s_axis_tlast``, base) and 0.254 ns (``m_axis_tready``, second revision).
+
+Second revision
+---------------
+
+The second revision gives the neighbour a strip of 120.96 um along the south
+edge (6% of the base height), so its die is 3173.76 x 1863.54 um against
+3173.76 x 1984.50 um. The west, east and north edges are kept: every signal pin
+has the base's layer, shape and x, and the same distance from the north edge,
+which ``make own-pins`` checks. The supply straps end at the die edge in each
+revision, and the feed points follow the cut die.
+
+Left to the chip
+----------------
+
+The block was signed off without metal fill and without the kit's density
+rules and extra rules, which took too long at this die size. The chip must
+add fill over the block and meet the density rules across it, and run the
+full rule decks on the assembled GDS. Run signoff-10, from which the base
+views here were built, still has 778 DRC violations of rule NW.b1 at the back
+edge of one SRAM row. The floorplan was changed after that run to clear them,
+so the base views must be built again from a layout with that floorplan
+before they are handed off.
+
+SRAM models
+-----------
+
+The kit ships Liberty views of both SRAM macros at all three corners, so no
+timing view rests on a typical-only SRAM model. The SRAMs' fast view is
+characterized at -55 C, not at the -40 C of the cells' fast corner, and the
+fast abstract combines the two. In DRC and LVS the SRAMs are black boxes: only
+their pins and the spacing to their metal are checked, and their insides are
+the kit's. The block's LEF and Liberty files are abstracts themselves: the LEF
+blocks Metal1 to TopMetal1 over the whole die and leaves TopMetal2 free, and
+the Liberty files model the ports only.
 
 Stream use
 ----------

@@ -5,10 +5,10 @@ The sign-off command judges the block against its configuration, but it does
 not shift the scan chains, start the netlist from an unknown state, record the
 throughput of the final netlist, send a full frame, measure utilization by
 the project's definition or compare the pins of the two revisions, and its
-mutants check leaves mutants undecided that change no output. Seven checks of
-the project's own cover these. Three run on the final netlist of the layout
-flow, two on the RTL, one on the final DEF and one on both revisions' final
-DEF.
+mutants check leaves mutants undecided that change no output, and it does not
+judge the hand-off views. Eight checks of the project's own cover these. Three
+run on the final netlist of the layout flow, two on the RTL, one on the final
+DEF, one on both revisions' final DEF and one on the views.
 
 ``make own-checks`` runs all but ``own-pins``, and ``own-pins`` as well with
 ``LDC_REVISION=2``. ``make signoff`` runs them after the sign-off command. Each also has a target of its own. A check prints one result
@@ -43,6 +43,9 @@ target                design      reads                            passes when
                                                                    from the north edge
 ``own-mutants``       RTL         RTL, mutations in the script     each listed mutant is proved to
                                                                    change no output of its module
+``own-views``         views       views folder, final DEF          every port fits its budget in the
+                                                                   slow Liberty abstract, and every
+                                                                   LEF pin has the DEF's shapes
 ====================  ==========  ===============================  ====================================
 
 The netlist is ``6_final.v`` in the results folder of the layout flow, and the
@@ -160,6 +163,75 @@ less the strip height. The supply pins are the grid's TopMetal1 straps, which
 end at the die edge in each revision, and are left out. The base layout must
 have been built first. On the final DEF of a trial that moved the stream pins
 by 45 um the check reports 72 differences and fails.
+
+Hand-off views
+--------------
+
+``own-views`` (``scripts/check_views.py``) reads the views folder that
+``make views`` writes (``build/views``, or ``build/views_rev2`` with
+``LDC_REVISION=2``) and the final DEF of the same revision. Every view of the
+integration notes must be present and not empty, and the three Liberty files
+must parse completely. A statement that the parser does not know fails the
+check with its line number.
+
+In the slow-corner Liberty abstract each port is judged by the rule below that
+first matches its name. Tables are read at an ideal edge on the clock and data
+pins, since the abstract is written without the ports' driving cells, and at
+the interface load of 20 fF on outputs. The late arcs are used (the abstract
+writes the early ones in groups with an ``sdf_cond``). The latency ``L`` is
+the abstract's ``max_clock_tree_path`` of the port's clock, and ``U`` is the
+setup uncertainty of 0.19 ns.
+
+=================================  ==========  ========  ====================================
+ports                              clock       budget    passes when
+=================================  ==========  ========  ====================================
+``s_axis_*``                       ``clk``     2.6 ns    input: L + budget + setup arc <=
+                                                         period - U
+``m_axis_*``                       ``clk``     2.9 ns    output: clock-to-output arc - L +
+                                                         budget <= period - U
+``apb_prdata[*]``                  from        10 ns     clock-to-output arc from ``clk`` +
+                                   ``clk``               budget <= 20 ns (the crossing's
+                                                         bound)
+other ``apb_*``                    apb_pclk    10 ns     as ``s_axis_*``
+``scan_in[15]``, ``scan_out[15]``  apb_pclk    5 ns      as ``s_axis_*``
+other ``scan_in``, ``scan_out``    ``clk``     1.613 ns  as ``s_axis_*``
+``rst_n``, ``apb_presetn``         own clock   0         as an input, with no outside delay
+``scan_en``, ``scan_mode``,        none        none      no timing arc (held by case analysis
+unread and constant bits                                 or not connected)
+=================================  ==========  ========  ====================================
+
+A port that no rule names, a timed port without the arc that its rule needs,
+and a static port with an arc all fail. The Liberty pins must also equal the
+LEF's signal pins in name and direction. Each LEF pin, the supply pins
+included, must have the direction and the exact set of layer shapes of the
+same pin in the DEF's PINS section, placed and oriented, in database units.
+
+==============  ===================================================================
+revision        result (runs signoff-10 and rev2-signoff-03)
+==============  ===================================================================
+base            ``L`` 3.527 ns (``clk``) and 0.522 ns (``apb_pclk``); 182 ports
+                judged, least margin 0.199 ns at ``s_axis_tlast``, 1.013 ns on the
+                outputs; 195 LEF pins equal to the DEF
+second          ``L`` 3.601 ns and 0.506 ns; least margin 0.254 ns at
+                ``m_axis_tready``; 195 LEF pins equal to the DEF
+==============  ===================================================================
+
+Sign-off's mean clock arrival at the registers is 3.108 ns in run signoff-10,
+0.42 ns before the abstract's latency. Inputs are therefore judged slightly
+pessimistically and outputs optimistically by that amount, which the least
+output margin covers.
+
+On edited copies of the base views the check failed as listed below.
+
+==============================================  =====================================
+bad input                                       result
+==============================================  =====================================
+``clk`` pin moved 0.48 um east in the LEF       shapes of ``clk`` differ
+late arc of ``m_axis_tdata[25]`` 1.2 ns slower  0.152 ns over its budget
+a line that is not Liberty                      unparsed statement, with its line
+``m_axis_tuser`` renamed in the Liberty         each name only in one of the views
+typical-corner SPEF removed                     missing view
+==============================================  =====================================
 
 Utilization
 -----------

@@ -137,13 +137,20 @@ The test command, which CI runs with the rest of `.ci/run`:
 
 `make signoff` synthesizes, builds the layout to GDS, runs the three ECO rounds
 on sign-off's extraction (`make pnr-eco`), the whole sign-off on the last
-variant and then the project's own checks (`make own-checks`);
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it
+variant, the hand-off views (`make views`, into `build/views`) and then the
+project's own checks (`make own-checks`);
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Synthesis, the ECO rounds
+and the views are redone only when the content of one of their inputs has
+changed, so a second `make signoff` on a built tree, or on the same build
+folder under a fresh checkout, goes straight to the sign-off command. Each
+keeps a record of its inputs (`inputs.txt`, `eco_inputs.txt`), described with
+the tools in tools/. From an empty build folder it
 took 132 minutes at ten jobs (run signoff-08, beside other runs); the flow and
 ECO of run signoff-10 took 66 minutes and its sign-off 75 minutes.
 `LDC_REVISION=2` does the same for the second revision in `build/pnr_rev2`
-with `signoff/colyton_ldc_rev2.toml`; its pin check needs the base outline
-built first. Other targets: `make bench` (the
+with `signoff/colyton_ldc_rev2.toml` and its views in `build/views_rev2`; its
+pin check needs the base outline built first. The views are listed in the
+integration notes in doc/. Other targets: `make bench` (the
 twelve runs in Verilator), `make bench-4state`, `make model`, `make synth`,
 `make eqcheck`, `make place`, `make early`, `make pnr-finish`,
 `make pnr-check`.
