@@ -4,7 +4,7 @@ JOBS ?= 4
 # --record on the command line renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all bench bench-4state model-check test place early signoff signoff-run views views-build
+.PHONY: all bench bench-4state model-check test place early signoff signoff-run views views-build detours
 .PHONY: own-checks own-scan own-reset own-throughput own-full-frame own-pins own-utilization own-mutants own-views
 
 all: bench synth
@@ -140,3 +140,13 @@ own-pins:
 # hand-off views against the port budgets and the final layout's pins
 own-views:
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_ECO_RESULTS)/6_final.def
+
+# long nets of the final layout routed at more than twice their pins' half perimeter
+DETOURS_DIR = $(PNR_WORK)/detours
+
+detours:
+	mkdir -p $(DETOURS_DIR)
+	LDC_DEF=$(PNR_ECO_RESULTS)/6_final.def LDC_PLATFORM=$(PNR_PLATFORM) LDC_SPAN_REPORT=$(DETOURS_DIR)/spans.txt \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/count_detours.tcl > $(DETOURS_DIR)/spans.log 2>&1 \
+	  || { tail -n 20 $(DETOURS_DIR)/spans.log; exit 1; }
+	python3 scripts/count_detours.py $(PNR_ECO_RESULTS)/6_final.def $(DETOURS_DIR)/spans.txt --report $(DETOURS_DIR)/detours.txt
