@@ -4,7 +4,7 @@ JOBS ?= 4
 # --record on the command line renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all bench bench-4state model-check test place early signoff signoff-run views views-build detours
+.PHONY: all bench bench-4state model-check test place early signoff signoff-run views views-build detours overview-image
 .PHONY: own-checks own-scan own-reset own-throughput own-full-frame own-pins own-utilization own-mutants own-views
 
 all: bench synth
@@ -150,3 +150,11 @@ detours:
 	  openroad -no_init -no_splash -threads 4 -exit scripts/count_detours.tcl > $(DETOURS_DIR)/spans.log 2>&1 \
 	  || { tail -n 20 $(DETOURS_DIR)/spans.log; exit 1; }
 	python3 scripts/count_detours.py $(PNR_ECO_RESULTS)/6_final.def $(DETOURS_DIR)/spans.txt --report $(DETOURS_DIR)/detours.txt
+
+# small picture of the final layout: macros, and cells coloured by their region (KLayout's Python)
+PYTHON_EXE ?= python3
+
+overview-image:
+	$(PYTHON_EXE) scripts/overview_picture.py $(PNR_ECO_RESULTS)/6_final.def $(PNR_WORK)/overview.png \
+	  --lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
