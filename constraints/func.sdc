@@ -90,8 +90,9 @@ set_false_path -hold -from [get_ports apb_presetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # apb_pclk and clk are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-# the bridge captures the core's held read data only after a three-stage synchronizer has
-# passed the acknowledge, so these paths and the acknowledge are bounded to one apb_pclk period
-set_max_delay $apb_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+# The bridge loads the core's held read data only with the synchronized acknowledge, so the
+# paths into its registers and the acknowledge are bounded to one apb_pclk period. The bound
+# ends at register data pins, so apb_prdata, which leaves a bridge register, keeps its port budget.
+set_max_delay $apb_period -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock apb_pclk -data_pins]
 # clk and apb_pclk are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks clk] -to [all_registers -clock apb_pclk -data_pins]

@@ -82,7 +82,8 @@ set_false_path -hold -from [get_ports apb_presetn]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # the tester drives clk and apb_pclk separately, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-# the functional crossings from clk to apb_pclk are bounded to one shift period
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+# the functional crossings from clk into the bridge's registers are bounded to one shift
+# period, and apb_prdata keeps its port budget
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock apb_pclk -data_pins]
 # the tester drives clk and apb_pclk separately, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks clk] -to [all_registers -clock apb_pclk -data_pins]

@@ -2,8 +2,8 @@ COLYTON-LDC design review
 =========================
 
 The plan of COLYTON-LDC was reviewed twice against its requirements before
-design work, by working concrete cases through it. Every finding below changed
-the plan or the specification. The last column names the bench run, model or
+design work, by working concrete cases through it. Finding 16 was added after
+RTL freeze. Every finding below changed the plan or the specification. The last column names the bench run, model or
 layout run that shows the fix. A run named there that does not exist yet says
 so. For the high findings of function it also names the fault that sign-off's
 faults check plants in a copy of the RTL, which that bench run must fail.
@@ -190,3 +190,20 @@ Second review
      - medium
      - Only a core reset makes the input stage drop pixels until TUSER.
      - bench run ``reset_apb`` (every output pixel unchanged)
+   * - 16
+     - ``apb_prdata`` came straight from the core's held read data, a ``clk``
+       register. The maximum delay from ``clk`` to ``apb_pclk`` bounded it to
+       20 ns in place of its 10 ns output budget, its hold was not checked,
+       and its crossing was listed with the scheme that sign-off does not
+       verify.
+     - medium
+     - The bridge loads the read data into a register of its own when the
+       synchronized acknowledge meets a read request, and raises PREADY one
+       ``apb_pclk`` cycle later. The bound from ``clk`` ends at the bridge's
+       register inputs, and the crossing is listed as qualified. A register
+       read that finds the bridge idle takes 7 cycles of ``apb_pclk`` in place
+       of 6.
+     - bench runs ``crossing`` (a read set up in the first ``apb_pclk`` cycle
+       after each kind of reset, with its data, PREADY and PSLVERR checked) and
+       ``reset_apb``, and every bench run's reads; the crossings check of the
+       next whole sign-off run, which does not exist yet

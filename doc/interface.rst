@@ -48,6 +48,13 @@ TLAST stable while TVALID is high and TREADY low. The block's ``s_axis_tready``
 does not depend combinationally on any input, and ``m_axis_tvalid``, once high,
 stays high until the transfer.
 
+The APB port follows the APB3 protocol and inserts wait states until the core
+has carried out the access (specification, section Register access).
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are driven from registers on
+``apb_pclk`` and depend combinationally on no input. ``apb_prdata`` carries
+the read data in the cycle in which ``apb_pready`` is high, and has the same
+output budget against ``apb_pclk`` as the other APB outputs.
+
 Register map
 ------------
 

@@ -327,6 +327,39 @@ clear HOLD. A grid write without HOLD is carried out in a cycle in which the
 coordinate generator does not read that plane's grid SRAM. The frame in
 progress can then use old points for some pixels and new points for others.
 
+Register access
+---------------
+
+The registers live in the core domain. The bridge (``ldc_apb_bridge``) takes
+an access in its setup phase, holds its address, direction and write data and
+raises a request. The core takes the access once its synchronizer has passed
+the request, and raises its acknowledge when the access is done. For a read it
+first loads the word into its held read data, which stays unchanged until the
+next request. The bridge loads the held read data into its read data register
+in the cycle in which the synchronized acknowledge meets a read request, and
+raises PREADY one ``apb_pclk`` cycle later. ``apb_prdata`` and ``apb_pready``
+therefore come from ``apb_pclk`` registers. Writes leave the read data
+register unchanged. A new access is taken only after the bridge has seen the
+acknowledge fall.
+
+An access takes the request synchronizer (3 ``clk`` cycles), the core's part
+(1 ``clk`` cycle for a register write, 2 for a register read, and longer for a
+grid access, which waits for the coordinate generator), the acknowledge
+synchronizer (3 ``apb_pclk`` cycles) and the read data register (1 ``apb_pclk``
+cycle). At the nominal clocks, an access that finds the bridge idle lasts the
+following number of ``apb_pclk`` cycles, from its setup phase to the cycle with
+PREADY, both counted. Register reads back to back start every 9 cycles (8 at
+some phases of the two clocks).
+
+=============================================  ==============
+access                                         cycles
+=============================================  ==============
+register write                                 6 or 7
+register read                                  7
+grid write                                     6 to 8
+grid read, coordinate generator not reading    8 or 9
+=============================================  ==============
+
 Malformed input
 ---------------
 
@@ -401,7 +434,10 @@ reset), so no SRAM pin changes inside the macro's hold window when ``rst_n``
 falls, and a grid word survives a core reset except for a write still waiting in
 the bridge. The held address and data registers of the bridge, and the read
 data held in the core, have no reset, so an APB reset cannot change them while
-the core samples them.
+the core samples them. The bridge's read data register, which the core never
+samples, is cleared by an APB reset. An access answered with PSLVERR returns
+no defined read data, but ``apb_prdata`` is never unknown. It holds a word that
+the core has read, or 0 after an APB reset.
 
 After ``rst_n`` rises, an APB access can still end with PSLVERR for up to 4
 cycles of ``clk`` plus 4 cycles of ``apb_pclk``, the time the bridge takes to
@@ -420,7 +456,9 @@ Clocking
 ``clk`` (155 MHz) clocks the stream and the registers. ``apb_pclk`` (50 MHz,
 asynchronous) clocks only the bridge. The only data that crosses between them
 is the bridge's held address and data, qualified by a synchronized request, and
-the core's held read data, qualified by a synchronized acknowledge. Every SRAM
+the core's held read data, which the bridge's read data register loads only
+with the synchronized acknowledge. Every APB output leaves ``apb_pclk``
+registers, so its port budget is timed against ``apb_pclk``. Every SRAM
 clock pin is clocked about 0.8 ns ahead of the registers that drive and capture
 it, so the read path gains 0.8 ns and the paths into the macros give it up from
 their larger margin.
@@ -455,7 +493,8 @@ module                contents
 ``colyton_ldc``       top: instances and wiring only, scan outputs tied low
 ``ldc_pkg``           ``cfg_t`` (the programmed set), ``coord_t``
 ``ldc_apb_bridge``    APB domain: held address and data, request and
-                      acknowledge, PSLVERR on a core in reset
+                      acknowledge, read data register, PSLVERR on a core in
+                      reset
 ``ldc_regs``          registers, COMMIT, configuration queue, grid access
                       request to the coordinate generator, STATUS
 ``ldc_axis_in``       AXI4-Stream slave, position and marker checks, padding,

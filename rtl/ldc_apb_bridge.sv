@@ -21,6 +21,7 @@ module ldc_apb_bridge (
   logic ack_sync;
   logic core_in_reset;
   logic start;
+  logic answered;
 
   // acknowledge and core reset into the apb domain
   // The acknowledge comes out of reset as 1, so after an APB reset no request starts until
@@ -70,10 +71,29 @@ module ldc_apb_bridge (
     end
   end
 
-  // completion
+  // read data
+  // The core holds ack_rdata from before its acknowledge until the next request, so it is
+  // stable whenever the synchronized acknowledge meets the request. Writes leave the register
+  // alone, and the reset clears it, so PRDATA is never unknown, not even with PSLVERR.
+  always_ff @(posedge apb_pclk or negedge apb_presetn) begin
+    if (!apb_presetn) begin
+      apb_prdata <= 32'd0;
+    end else if (req && ack_sync && !req_write) begin
+      apb_prdata <= ack_rdata;
+    end
+  end
+
+  // completion, a cycle after the read data is taken
+  always_ff @(posedge apb_pclk or negedge apb_presetn) begin
+    if (!apb_presetn) begin
+      answered <= 1'b0;
+    end else begin
+      answered <= req && ack_sync && !core_in_reset;
+    end
+  end
+
   // A core in reset ends every access at once with PSLVERR, whether or not it was passed on.
-  assign apb_pready = core_in_reset || (req && ack_sync);
+  assign apb_pready = core_in_reset || answered;
   assign apb_pslverr = core_in_reset;
-  assign apb_prdata = ack_rdata;
 
 endmodule

@@ -30,10 +30,9 @@ from = ["u_bridge.req_addr", "u_bridge.req_write", "u_bridge.req_wdata"]
 reason = "held by the bridge from the request until the acknowledge; the core takes them only after the synchronized request"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_regs.ack_rdata"]
-to = ["apb_prdata"]
-reason = "read data held by the core from before the acknowledge until the next request; the bridge answers only after the synchronized acknowledge"
+reason = "read data held by the core from before the acknowledge until the next request; the bridge's read data register loads it only when the synchronized acknowledge meets the request"
 
 # resets
 [[crossing]]

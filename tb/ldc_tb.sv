@@ -161,6 +161,22 @@ module ldc_tb;
   bit apb_request_loose = 0;
   logic [31:0] apb_result_data = 'x;
   logic apb_result_error = 'x;
+  realtime apb_setup_time = 0.0;
+
+  // read started at the end of the next reset
+  bit release_read_armed = 0;
+  bit [13:0] release_read_address = 0;
+  bit [31:0] release_read_expected = 0;
+  int release_reads = 0;
+  int release_errors = 0;
+
+  // cycles from setup to PREADY of accesses that find the bridge idle, by kind
+  localparam int IDLE_BRIDGE_CYCLES = 8;
+  localparam string ACCESS_KIND [4] = '{"register write", "register read", "grid write", "grid read"};
+  realtime apb_last_end = 0.0;
+  realtime reset_end = 0.0;
+  int idle_cycles_least [4] = '{default: 0};
+  int idle_cycles_most [4] = '{default: 0};
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: %s (test %s, %0.3f ns)", message, test_name, $realtime);
@@ -299,6 +315,38 @@ module ldc_tb;
     error = apb_result_error;
   endtask
 
+  // The read is posted at the release, so the master selects the block at the next apb_pclk edge.
+  // PSLVERR may answer it and its repeats only while the bridge can still see the core reset.
+  task automatic read_at_release(input bit core_reset);
+    realtime release_time;
+    string reset_name;
+    logic [31:0] read_data;
+    logic error;
+    release_time = $realtime;
+    case (current_op)
+      8'h07: reset_name = "rst_n alone";
+      8'h08: reset_name = "apb_presetn alone";
+      default: reset_name = "both resets";
+    endcase
+    release_read_armed = 1'b0;
+    if (apb_completed != apb_requests)
+      fail($sformatf("command %0d: a read at the release of a reset, with an APB access still open", current_step));
+    release_reads++;
+    do begin
+      apb_access(1'b0, release_read_address, '0, read_data, error);
+      if (error !== 1'b0 && error !== 1'b1)
+        fail($sformatf("command %0d: read of %04h at the release of a reset answered PSLVERR %b", current_step,
+                       release_read_address, error));
+      if (error && !(core_reset && apb_setup_time - release_time < min_reset_ns))
+        fail($sformatf("command %0d: read of %04h set up %0.1f ns after the release of %s answered PSLVERR",
+                       current_step, release_read_address, apb_setup_time - release_time, reset_name));
+      if (error) release_errors++;
+    end while (error);
+    if (read_data !== release_read_expected)
+      fail($sformatf("command %0d: read of %04h at the release of a reset returned %08h, expected %08h", current_step,
+                     release_read_address, read_data, release_read_expected));
+  endtask
+
   task automatic wait_send_done();
     wait (in_accepted >= send_limit);
   endtask
@@ -369,7 +417,8 @@ module ldc_tb;
           core_resets++;
           repeat (d) @(negedge clk);
           rst_n = 1'b1;
-          recover();
+          if (release_read_armed) read_at_release(1'b1);
+          else recover();
         end
         8'h08: begin
           check_reset_length(int'(d), APB_PERIOD_NS);
@@ -377,7 +426,8 @@ module ldc_tb;
           apb_presetn = 1'b0;
           repeat (d) @(negedge apb_pclk);
           apb_presetn = 1'b1;
-          recover();
+          if (release_read_armed) read_at_release(1'b0);
+          else recover();
         end
         8'h09: begin
           if (period_ns > APB_PERIOD_NS) begin
@@ -395,7 +445,8 @@ module ldc_tb;
           else repeat (d) @(negedge apb_pclk);
           rst_n = 1'b1;
           apb_presetn = 1'b1;
-          recover();
+          if (release_read_armed) read_at_release(1'b1);
+          else recover();
         end
         8'h0A: begin
           start_send(int'(a));
@@ -422,6 +473,11 @@ module ldc_tb;
           if (int'(a) < in_accepted)
             fail($sformatf("command %0d: input beat %0d was accepted before its gap was set", step, a));
           input_gap[int'(a)] = int'(d);
+        end
+        8'h10: begin
+          release_read_armed = 1'b1;
+          release_read_address = a[13:0];
+          release_read_expected = d;
         end
         default: fail($sformatf("command %0d has the unknown code %02h", step, op));
       endcase
@@ -467,6 +523,7 @@ module ldc_tb;
     // a late extra beat still fails the run
     repeat (DRAIN_CYCLES) @(posedge clk);
     if (apb_completed != apb_requests) fail("an APB access is still open at the end");
+    if (release_read_armed) fail("a read at the release of a reset was set up, but no reset followed");
     if (input_gaps_checked != input_gap.num())
       fail($sformatf("%0d input gaps set, %0d checked", input_gap.num(), input_gaps_checked));
 
@@ -484,6 +541,14 @@ module ldc_tb;
                        real'(throughput_floor) / 1000.0));
     end
     if (cadence_beats > 0) $display("bench: %0d output beats held to the stall-free cadence", cadence_beats);
+    if (release_reads > 0)
+      $display("bench: %0d reads at the release of a reset, %0d answers with PSLVERR before them", release_reads,
+               release_errors);
+    foreach (idle_cycles_most[kind]) begin
+      if (idle_cycles_most[kind] > 0)
+        $display("bench: %s with the bridge idle, %0d to %0d apb_pclk cycles", ACCESS_KIND[kind],
+                 idle_cycles_least[kind], idle_cycles_most[kind]);
+    end
     $display("bench: %0d beats checked, %0d discarded after resets, %0d cycles", beats_checked,
              beats_received - beats_checked, cycle);
     $display("BENCH PASS");
@@ -670,6 +735,19 @@ module ldc_tb;
   apb_state_t apb_state = APB_IDLE;
   int apb_wait = 0;
 
+  always @(posedge rst_n or posedge apb_presetn) reset_end = $realtime;
+
+  // The bridge is idle once the previous access and any reset have been over for IDLE_BRIDGE_CYCLES.
+  function automatic void count_access_cycles(input logic [13:0] address, input logic write, input int cycles);
+    int kind;
+    realtime since;
+    since = apb_setup_time - (apb_last_end > reset_end ? apb_last_end : reset_end);
+    if (since < IDLE_BRIDGE_CYCLES * APB_PERIOD_NS) return;
+    kind = 2 * int'(address >= GRID_WINDOW) + int'(!write);
+    if (idle_cycles_most[kind] == 0 || cycles < idle_cycles_least[kind]) idle_cycles_least[kind] = cycles;
+    if (cycles > idle_cycles_most[kind]) idle_cycles_most[kind] = cycles;
+  endfunction
+
   always @(posedge apb_pclk) begin
     case (apb_state)
       APB_IDLE: begin
@@ -679,6 +757,7 @@ module ldc_tb;
           apb_pwrite <= apb_request_write;
           apb_paddr <= apb_request_address;
           apb_pwdata <= apb_request_write ? apb_request_data : '0;
+          apb_setup_time = $realtime;
           apb_state <= APB_SETUP;
         end
       end
@@ -694,6 +773,8 @@ module ldc_tb;
           if (apb_request_loose && !apb_pwrite && apb_pslverr === 1'b0 && apb_prdata !== apb_request_data)
             fail($sformatf("APB read of %04h answered OKAY with %08h, expected %08h", apb_paddr, apb_prdata,
                            apb_request_data));
+          if (apb_pslverr === 1'b0) count_access_cycles(apb_paddr, apb_pwrite, apb_wait + 2);
+          apb_last_end = $realtime;
           apb_result_data <= apb_prdata;
           apb_result_error <= apb_pslverr;
           apb_psel <= 1'b0;

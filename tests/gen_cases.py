@@ -27,6 +27,7 @@ OP_OUTPUT_STALL = 0x0C
 OP_THROUGHPUT_FLOOR = 0x0D
 OP_READ_ALTERNATIVE = 0x0E
 OP_INPUT_GAP = 0x0F
+OP_READ_AT_RELEASE = 0x10
 
 # reset lengths cover 4 clk plus 4 apb_pclk cycles (110 ns)
 CORE_RESET_CYCLES = 18
@@ -139,22 +140,32 @@ class Case:
 
     # resets
 
+    # With read, the reset ends with a read of that address started in the first apb_pclk cycle
+    # after the release, and no access may be open when the reset starts.
+    def read_at_release(self, address):
+        if address is not None:
+            self.command(OP_READ_AT_RELEASE, address, self.block.read(address))
+            self.cycles += APB_ACCESS_CYCLES
+
     # beats discarded after a core reset leave the checked count open, so only the end command waits
-    def reset_core(self):
+    def reset_core(self, read=None):
         self.counting = self.counting and not self.block.output
         self.block.reset_core()
+        self.read_at_release(read)
         self.command(OP_RESET_CORE, self.block.output_frames, CORE_RESET_CYCLES)
         self.cycles += CORE_RESET_CYCLES
 
-    def reset_apb(self):
+    def reset_apb(self, read=None):
         self.block.reset_apb()
+        self.read_at_release(read)
         self.command(OP_RESET_APB, 0, APB_RESET_CYCLES)
         self.cycles += round(APB_RESET_CYCLES * APB_CLOCK_RATIO)
 
-    def reset_both(self):
+    def reset_both(self, read=None):
         self.counting = self.counting and not self.block.output
         self.block.reset_apb()
         self.block.reset_core()
+        self.read_at_release(read)
         self.command(OP_RESET_BOTH, self.block.output_frames, APB_RESET_CYCLES)
         self.cycles += round(APB_RESET_CYCLES * APB_CLOCK_RATIO)
 
@@ -530,7 +541,7 @@ def reset_core():
 def reset_apb():
     case = Case("reset_apb", 108)
     config = interrupted_frame(case)
-    case.reset_apb()
+    case.reset_apb(read=ldc.ID)
     case.read(ldc.ID)
     case.read(ldc.FRAME_SIZE)
     case.write(ldc.COEF_R, 0x7FFF7FFF)
@@ -597,7 +608,7 @@ def crossing():
     for plane, index in points:
         case.write_point(plane, index, *random_point(case.rng))
 
-    # core reset after an access, one delay each
+    # core reset after an access, one delay each, and a read at the release
     for delay in range(16):
         plane, index = points[delay % len(points)]
         kind = delay % 4
@@ -611,7 +622,7 @@ def crossing():
             case.write(ldc.COEF_G, 0x00110022 * (delay + 1))
         if delay:
             case.wait(delay)
-        case.reset_core()
+        case.reset_core(read=(ldc.CENTER, ldc.STATUS, ldc.FRAME_SIZE, ldc.COEF_G)[kind])
         settle(case)
         case.read((ldc.CENTER, ldc.ID, ldc.ID, ldc.COEF_G)[kind])
         case.read_point(plane, index)
@@ -622,7 +633,7 @@ def crossing():
         for delay in range(HANDSHAKE_CYCLES):
             reset_inside_access(case, kind, plane, index, delay)
 
-    # apb reset after an access
+    # apb reset after an access, and a read at the release
     for delay in range(8):
         plane, index = points[(delay + 5) % len(points)]
         if delay % 2:
@@ -631,8 +642,22 @@ def crossing():
             case.write(ldc.STRIPE, 0x00040020 + delay)
         if delay:
             case.wait(delay)
-        case.reset_apb()
+        case.reset_apb(read=(ldc.STRIPE, ldc.ID)[delay % 2])
         case.read(ldc.STRIPE)
+        case.read_point(plane, index)
+
+    # both resets after an access, and a read at the release
+    for delay in range(8):
+        plane, index = points[(delay + 2) % len(points)]
+        if delay % 2:
+            case.write_point(plane, index, -delay * 700, delay * 700, 2048 + delay)
+        else:
+            case.write(ldc.COEF_R, 0x00500060 + delay)
+        if delay:
+            case.wait(delay)
+        case.reset_both(read=(ldc.COEF_R, ldc.GRID_STEP)[delay % 2])
+        settle(case)
+        case.read(ldc.COEF_R)
         case.read_point(plane, index)
 
     # the stream still works
