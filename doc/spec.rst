@@ -561,3 +561,428 @@ signal                     meaning
 
 No stage after the window reads a configuration value: stripe columns, row
 count and markers travel with the pixel.
+
+Floorplan
+---------
+
+The block is one flat level in a rectangle 1.6 times as wide as it is tall.
+The SRAMs stand in rows across the core in the order of the data flow: the grid
+row at the north edge, then the line caches of slices R, G and B, each slice a
+pair of bank rows around a channel of logic. Pixels enter on the west edge and
+leave on the east edge. The floorplan is drawn by ``flow/floorplan.tcl``,
+``flow/macros.tcl`` and ``flow/regions.tcl`` from the settings in
+``flow/config.mk``, and ``scripts/check_floorplan.py`` holds every placed
+layout to it. The figures that each layout run measured are given under
+Figures as built.
+
+Outline
+~~~~~~~
+
+The outline is sized for the final cells. Clock trees, scan flops, hold
+buffers, repair and the ECO grow the cell area by a factor of 1.31 from
+synthesis (LDC_AREA_GROWTH, the growth of 1.291 and 1.302 measured on the final
+cells of runs signoff-08 and rev2-signoff-01, rounded up). The final cells must
+fill 58% of the free core, which is the core less the SRAMs and the hard
+keep-outs around them. Fill and decap cells are not counted.
+
+The synthesized netlist has 1.731 mm2 of cells (floorplan record of run
+signoff-10). Grown by 1.31 they give 2.267 mm2, and at 58% these need a free
+core of 3.909 mm2. The 21 SRAMs take 1.890 mm2 (18 banks of 784.48 x 118.78 um
+and 3 grid SRAMs of 596.48 x 118.78 um) and their keep-outs 0.187 mm2 (run
+signoff-10), so the core must hold 5.986 mm2. The keep-outs depend on the die,
+so the script repeats this sum three times. The core lies 30.24 um inside the
+die on every side, the first multiple of the row (3.78 um), site (0.48 um) and
+Metal3 track (0.42 um) pitches above the 30 um margin, so every core edge lies
+on all three grids. A die of 1.6:1 around a core of 5.986 mm2 is 3173.5 x
+1983.4 um. Rounded up to whole rows and sites, the core is 509 rows by 6486
+sites and the die 3173.76 x 1984.50 um, whose 6.298 mm2 lie within the die-area
+limit of 6.3 mm2.
+
+The second revision keeps the width and gives the south 6% of the base height
+to the neighbour. 94% of 1984.50 um is 1865.43 um, and with the core rounded
+down to whole rows the die is 1863.54 um high, 120.96 um (6.1%) less than the
+base. The same 2.267 mm2 of final cells then fill 64.1% of its free core,
+within the second revision's limit of 66%.
+
+=========================  ===================  ===================
+size                       base                 second revision
+=========================  ===================  ===================
+die, um                    3173.76 x 1984.50    3173.76 x 1863.54
+die area, mm2              6.298                5.914
+core, um                   3113.28 x 1924.02    3113.28 x 1803.06
+standard-cell rows         509                  477
+free core, mm2             3.913                3.536
+planned utilization        57.9%                64.1%
+=========================  ===================  ===================
+
+The free core is that of the final layouts of runs signoff-10 and
+rev2-signoff-03, as ``scripts/check_floorplan.py`` measures it.
+
+SRAM rows and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs fill a field three banks wide (2353.44 um), whose east end lies 100
+um inside the east edge of the core (LDC_EAST_COLUMN), from x = 689.76 to
+3043.20 um. From north to south the core holds the grid row, the coordinate
+channel, and for each of slices R, G and B an upper bank row, the slice's
+channel and a lower bank row. The grid row closes the north edge of the core,
+and the bank rows stand on the row grid, so every SRAM pin lies on the
+manufacturing grid.
+
+Each SRAM has its pins on one long edge, and each row is turned so that this
+edge faces the logic that uses it. The grid row and the upper bank rows are
+unflipped (R0), with their pins on the south edge. The lower bank rows are
+mirrored about the x axis (MX), with their pins on the north edge. A slice's
+banks 0 to 2 stand west to east in its upper row and banks 5 to 3 in its lower
+row, abutted, and its tap selection and filter lie in the channel between them.
+The backs of one slice's lower row and the next slice's upper row face each
+other, and the back of slice R's upper row faces the coordinate channel. The
+grid SRAMs of R, G and B abut from the west end of the field.
+
+=========  ============  ===============  ==========================
+row        SRAMs         orientation      pins face
+=========  ============  ===============  ==========================
+grid       grid R, G, B  R0               coordinate channel
+R upper    R0, R1, R2    R0               R channel
+R lower    R5, R4, R3    MX               R channel
+G upper    G0, G1, G2    R0               G channel
+G lower    G5, G4, G3    MX               G channel
+B upper    B0, B1, B2    R0               B channel
+B lower    B5, B4, B3    MX               B channel
+=========  ============  ===============  ==========================
+
+Every row has a hard keep-out of 10 um (LDC_MACRO_HALO) along its pin edge and
+at both ends, and any gap between the backs of two rows is blocked. A soft
+blockage 20 um wide (LDC_MOUTH_WIDTH) at the west and east ends of each slice
+channel keeps the placer out of the entrance that every wire to the columns
+passes.
+
+The height that the rows leave is shared among the four channels in proportion
+to the cell area that each channel held after routing in run route-02
+(580,127, 302,294, 297,346 and 294,278 um2 for the coordinate, R, G and B
+channels). The slice channels had grown by 27% from synthesis and the
+coordinate channel by 14%, so weights from the synthesized netlist had left
+the slice channels 72% full. In the base outline the core height of
+1924.02 um, less the grid row (118.78 um), six bank rows (712.68 um), seven
+halos (70 um) and one row of rounding at each of the seven rows (26.46 um),
+leaves 996.10 um. The coordinate channel takes 580,127 / 1,474,045 of it plus
+its halo, 402.0 um, and the R channel 20 um of halos plus 302,294 /
+1,474,045 of it, 224.3 um.
+
+The second revision takes its whole cut from the coordinate channel, so the
+slice channels keep their base heights to within the rounding of the rows
+(weight 397,445 in place of 580,127 for the coordinate channel). Shared out by
+the base weights, the cut had taken 11% off the slice channels, whose
+horizontal tracks on Metal3 and Metal5 were nearly full, and left 859 gcell
+edges short (run rev2-route-01). The wiring of the coordinate channel is
+sparse.
+
+==========================  ===========  ================
+channel, height in um       base         second revision
+==========================  ===========  ================
+coordinate                  402.0        279.3
+R                           224.3        224.9
+G                           220.9        221.5
+B                           218.9        219.4
+==========================  ===========  ================
+
+Columns and regions
+~~~~~~~~~~~~~~~~~~~
+
+West of the field, a column 649.52 um wide runs the full height of the core,
+from the west edge of the core to the west keep-out. East of the field, a
+column of 90.32 um lies between the east keep-out and the east edge of the
+core. Neither holds a macro. Before global placement every cell is assigned a
+region, and each region is an exclusive placement region. Named registers are
+assigned by their instance names, and the unnamed gates of the flat netlist
+then take the majority region of their neighbours over nets of up to 24 pins.
+
+==========  ===================================  ================================
+region      area                                 contents
+==========  ===================================  ================================
+west        west column                          APB bridge, registers, reset
+                                                 synchronizers, input stage,
+                                                 writers, cache control, gather
+                                                 units, the rest of the
+                                                 coordinate generator
+east        east column                          output stage
+coord       coordinate channel and the grid      the coordinate generator's
+            row's free east end                  plane datapaths, grid access
+                                                 and cell walk
+r, g, b     the slice's channel                  the slice's tap selection and
+                                                 filter
+==========  ===================================  ================================
+
+The registers wired straight to an SRAM pin belong to that SRAM's channel.
+They are placed in the rows just outside its pin edge, within 20 um
+(LDC_PIN_REACH), as near their pins as the rows allow, and held there through
+global placement, because the read data leaves the macro 5.2 ns after its
+clock at the slow corner. The net from a read data pin to its register is
+kept free of buffers. The regions only guide global placement. They are
+removed before repair and legalization, which can use any free site.
+
+Rows at macro edges
+~~~~~~~~~~~~~~~~~~~
+
+Standard-cell rows stop one row height (3.78 um) short of every macro's top
+and bottom edge (``flow/tapcell.tcl``). Without the cut, the first row of the
+coordinate channel above the back of slice R's upper bank row started 2.18 um
+from the macros and was flipped, which put its N-well closer to the macros'
+N-well than the 1.8 um of P-well that rule NW.b1 asks between wells of
+different nets. Run signoff-10 counted 778 NW.b1 violations along that edge
+(y = 1431.34 um). Trial tr_rows, the base flow with the cut, routed with no
+violation of sign-off's DRC check on 1% fewer row sites. The layouts of runs
+signoff-10 and rev2-signoff-03 were built before the cut.
+
+Pins
+~~~~
+
+Pins are placed by ``flow/pins.tcl`` from the base die and keep their distance
+from the north edge in the second revision, so no signal pin moves when the
+south strip is cut. The south edge has no pins, and no west or east pin lies in
+the south 6% of the base die.
+
+=====  ===============================================  =======  ========================
+edge   ports                                            layer    placement
+=====  ===============================================  =======  ========================
+north  ``clk``, ``rst_n``, ``apb_pclk``,                Metal2   121 pins at a pitch of
+       ``apb_presetn``, the APB port, ``scan_en``,               1.92 um from x = 50.40
+       ``scan_mode``, ``scan_in[15:0]``,                         um, ``clk`` first at the
+       ``scan_out[15:0]``                                        north-west
+west   ``s_axis_*``                                     Metal3   36 pins at a pitch of
+                                                                 1.68 um
+east   ``m_axis_*``                                     Metal3   36 pins at the same
+                                                                 heights as the west
+south  none
+=====  ===============================================  =======  ========================
+
+The stream pins lie at the height of slice G's channel. In the base outline
+(run signoff-10) they span y = 649.32 to 708.12 um, inside the channel's 625.79
+to 846.72 um, and in the second revision they are 120.96 um lower, at the same
+distance from the north edge.
+
+Power grid
+~~~~~~~~~~
+
+The grid has no ring. Its TopMetal1 straps are the block's supply pins, and
+TopMetal2 belongs to the chip (``flow/pdn.tcl``).
+
+=========  ==========  ===========  ===================================
+layer      direction   width, um    placement
+=========  ==========  ===========  ===================================
+Metal1     horizontal  0.44         rails along every row
+Metal5     horizontal  2.0          VDD and VSS pair every 22.68 um,
+                                    11.34 um apart, the first 5.67 um
+                                    above the core edge
+TopMetal1  vertical    5.0          VDD and VSS alternate every
+                                    37.8 um (75.6 um between straps of
+                                    one net), the first 18.9 um inside
+                                    the core edge
+=========  ==========  ===========  ===================================
+
+Metal1 and Metal5 connect to TopMetal1 where they cross. The SRAMs' supply
+pins run vertically on Metal4 and are joined to every Metal5 strap that
+crosses them. The chip's TopMetal2 straps run east to west over the block, one
+VDD and one VSS strap in every 151.2 um, twice the pitch of the TopMetal1
+straps of one net, and each crossing with a TopMetal1 strap of its own net is a
+feed point. ``scripts/power_sources.py`` writes these points from the routed
+DEF into the sign-off configuration of each revision. The chip's first VDD
+strap lies 37.8 um above the lower end of the block's VDD straps, and its
+first VSS strap 113.4 um above the lower end of the VSS straps. Both outlines
+have 41 TopMetal1 straps of each net. Static IR drop is held to 3% of the
+supply per rail.
+
+Clock tree as built
+-------------------
+
+``clk`` enters at the north-west pin. Its tree is built after placement by the
+flow's clock tree step over every register and SRAM clock pin, with leaf
+clusters of at most 8 sinks and a skew bound of 0.3 ns. The timing repair of
+that step is skipped (SKIP_CTS_REPAIR_TIMING). The post-tree hook
+(``flow/post_cts.tcl``) reads the constraints again with propagated clocks,
+edits the tree in three steps and only then repairs timing, with 0.2 ns of
+setup margin and 0.1 ns of hold margin.
+
+#. Each SRAM clock pin leaves its leaf and moves to the first net on its own
+   path from the root that arrives at least 0.95 ns before the registers' mean
+   arrival, has the leaf's polarity and has at most 8 pins
+   (``flow/sram_clock.tcl``). The 0.95 ns is the lead of 0.8 ns
+   (LDC_SRAM_CLOCK_LEAD) and 0.15 ns for the pin's own ``sg13g2_buf_8``,
+   placed 4 um outside the pin edge of the macro. The read data is the latest
+   arrival in the design, and the early clock also gives the SRAM inputs the
+   hold margin that their hold times of about 1 ns need.
+#. The layout tool's tree balance step evens out the built tree with the same
+   skew bound, judged by total slack (``tools/``). It was added because the
+   tree builder balanced gated branches coarsely: in run signoff-05 a filter's
+   launch register was clocked 0.94 ns after its capture register. It moves
+   the registers' mean arrival, so it runs before the next step.
+#. Registers reached from the pixel ports through logic alone, whose clock
+   arrives more than 0.25 ns (LDC_PORT_CLOCK_WINDOW) after the registers' mean,
+   move up their own path to the first net of the same polarity that arrives
+   no later than the mean and has at most 8 pins (``flow/port_clock.tcl``).
+   Sign-off limits these registers to 0.5 ns from the mean, and the port
+   budgets of the interface count from the mean.
+
+``apb_pclk`` has a tree of its own near the north pins.
+
+The plan had a placed clock trunk down the west column with one tap per band,
+and each channel's tree built from its tap. It was not built. The flow's clock
+tree step builds the whole core clock tree from the north-west pin in one pass,
+and the flow has no trunk step. No run record gives a reason for leaving it
+out. The scripts show what stands in its place: the SRAM lead, the tree balance
+and the port-register window are each set by a step on the tree built from the
+pin, and sign-off's clock checks pass on it in runs signoff-10 and
+rev2-signoff-03.
+
+Nets of high fanout other than clocks get buffer trees by place after global
+placement (``flow/fanout_tree.tcl``). Every net of more than 24 loads, or of
+more than 8 where an input port drives it, is kept whole through the timed
+global placement, then split into groups of at most 8 loads along the longer
+axis of their spread, level by level, with ``sg13g2_buf_4`` next to the loads
+and ``sg13g2_buf_8`` above. The buffers are kept through repair, which may
+resize them. The resets, ``scan_en`` and wide selects are built this way.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. After the floorplan, each flop is replaced
+by the kit's scan flop of the same function and drive, with ``scan_en`` on its
+SCE pin (``flow/scan.tcl``). After global placement the flops are stitched by
+location: each clock domain's flops are ordered along a Hilbert curve over the
+die on a 10 um grid, the core clock's flops are cut into chains 0 to 14 of
+equal length, and the APB clock's flops form chain 15. No chain mixes clocks,
+so no chain needs a lock-up latch. A chain may not end on a synchronizer's
+first stage. Where it would, that flop trades places with the last flop of the
+chain that is none. Each ``scan_in`` reaches its chain through a buffer at its
+pin, and the last flop of each chain drives its ``scan_out`` through a buffer
+that replaces the RTL's tie. ``scan_en`` reaches every flop through a buffer
+tree by place (Clock tree as built).
+
+In shift, ``scan_mode`` and ``scan_en`` are high and both clocks run at
+25 MHz, with port budgets of 25% of the period (``constraints/shift.sdc``).
+
+Timing closure
+--------------
+
+Timing was closed in the layout, in steps that each keep a margin set in
+``flow/config.mk``:
+
+* The repairs after the tree and after global routing keep 0.2 ns of setup
+  (SETUP_SLACK_MARGIN) and 0.1 ns of hold (HOLD_SLACK_MARGIN), and 20% of every
+  slew and load limit (SLEW_MARGIN, CAP_MARGIN), because sign-off extracts the
+  wires at about 12% over the flow's nominal values.
+* After detailed routing, a routed-timing ECO repairs the design on extracted
+  wires to 0.2 ns of setup (LDC_ECO_SETUP_MARGIN) and 0.05 ns of hold
+  (LDC_ECO_HOLD_MARGIN), routes the changes and keeps only the rounds that
+  gain.
+* ``make pnr-eco`` then runs three ECO rounds on sign-off's own extraction. In
+  each round sign-off's parasitics check extracts the routed layout, and the
+  ECO repairs setup to a margin of 0.1 ns (LDC_ECO_SO_SETUP_MARGIN), slew and
+  load with 40% in hand (LDC_ECO_SLEW_MARGIN, because sign-off reads the far
+  end of a 2 mm tree net 30% slower than the ECO's timer), setup again and
+  hold where an end misses. Unchanged cells keep their places and their wires,
+  and every net that the ECO touched is routed again.
+
+The ECO scripts stand in ``tools/`` and are run from the Makefile. Sign-off
+judges the layout of the third round.
+
+The LSOracle final report (sections Collaboration with OpenROAD, and Challenges
+and Issues) gives one idea that this design could use: the logic cones of
+paths that still fail after placement and routing go back through
+delay-oriented resynthesis. The requirements leave that open for the filter.
+It was not applied. The filter's multiplier paths were the worst after routing
+(run route-01). In run signoff-05 the last of their misses came from clock
+skew between gated branches, not from the depth of their logic, and with the
+tree balance step the base layout went from -0.368 to -0.109 ns at sign-off's
+extraction before any ECO (trial t20). The ECO rounds on sign-off's extraction
+then met setup at the slow corner in both revisions by resizing and buffering
+alone (Figures as built), so no path was left failing for resynthesis to
+take.
+
+Figures as built
+----------------
+
+Each table gives the figures of the latest whole run of one revision, at the
+slow corner (1.08 V, 125 C) unless it names another. Clock figures were
+measured on the run's final layout with sign-off's own extraction and the
+functional constraints, with 5% OCV.
+
+Run signoff-10, the base outline (layout of commit 519cc75):
+
+==========================================  ===================================
+figure                                      value
+==========================================  ===================================
+final cells                                 2.261 mm2, 140,394 cells
+growth from the synthesized cells           1.307
+utilization of the free core                57.8%
+region density after detailed placement     west 50.4%, east 27.7%, coordinate
+                                            60.1%, R 58.5%, G 59.4%, B 59.3%
+``clk`` tree                                3,645 buffers, 16,000 sinks, 18 to
+                                            22 levels
+``apb_pclk`` tree                           20 buffers, 56 sinks
+tree balance step                           its one round undone, no change
+port registers moved to the mean            0
+``clk`` insertion delay at the registers    mean 3.108 ns, 2.835 to 3.641 ns
+``clk`` skew between registers              0.806 ns
+SRAM clock lead on the registers' mean      mean 0.803 ns, 0.456 ns (bank R0)
+                                            to 1.143 ns (bank R5)
+``apb_pclk`` insertion delay, skew          0.616 ns, 0.018 ns
+port-register window                        0.476 ns (limit 0.5 ns)
+trees of high fanout                        282 nets, 5,999 buffers
+scan chains 0 to 14                         1,065 flops (chains 3, 7, 11 and
+                                            14: 1,066)
+scan chain 15                               56 flops
+feed points, static IR drop                 1025, 0.13%
+setup slack, functional                     +0.115 ns
+hold slack, functional, fast corner         +0.005 ns
+setup slack, shift                          +26.150 ns
+ECO rounds, setup before and after          -0.271 to +0.096 ns (4,060 cells),
+                                            +0.032 to +0.104 ns (104 cells),
+                                            +0.114 to +0.114 ns (13 cells)
+DRC violations                              778, rule NW.b1
+==========================================  ===================================
+
+Run rev2-signoff-03, the second revision (layout of commit 519cc75):
+
+==========================================  ===================================
+figure                                      value
+==========================================  ===================================
+final cells                                 2.251 mm2, 140,028 cells
+growth from the synthesized cells           1.301
+utilization of the free core                63.7%
+region density after detailed placement     west 53.9%, east 29.5%, coordinate
+                                            84.5%, R 58.6%, G 58.5%, B 59.3%
+``clk`` tree                                3,615 buffers, 16,000 sinks, 19 to
+                                            24 levels
+``apb_pclk`` tree                           16 buffers, 56 sinks
+tree balance step                           its one round changed no cell
+port registers moved to the mean            0
+``clk`` insertion delay at the registers    mean 3.050 ns, 2.878 to 3.736 ns
+``clk`` skew between registers              0.859 ns
+SRAM clock lead on the registers' mean      mean 0.812 ns, 0.308 ns (bank R2)
+                                            to 0.953 ns (bank G2)
+``apb_pclk`` insertion delay, skew          0.589 ns, 0.012 ns
+port-register window                        0.219 ns (limit 0.5 ns)
+trees of high fanout                        282 nets, 5,999 buffers
+scan chains 0 to 14                         1,065 flops (chains 3, 7, 11 and
+                                            14: 1,066)
+scan chain 15                               56 flops
+feed points, static IR drop                 984, 0.07%
+setup slack, functional                     +0.105 ns
+hold slack, functional, fast corner         +0.039 ns
+setup slack, shift                          +25.890 ns
+ECO rounds, setup before and after          -0.271 to +0.064 ns (1,432 cells),
+                                            +0.080 to +0.105 ns (123 cells),
+                                            +0.094 to +0.104 ns (9 cells)
+DRC violations                              0
+==========================================  ===================================
+
+Insertion delay and skew are the mean and the spread of the arrivals at the
+15,979 core registers, each arrival the mean of its early and late value as
+sign-off counts it. The SRAM lead is the registers' mean arrival less the
+arrival at each SRAM clock pin. The spread at sign-off is wider than the bound
+of 0.3 ns, which applies to the estimate of the tree builder before routing.
+Region densities are cell area over the region's free area, as
+``flow/regions.tcl`` reports them before the tree is built. The ECO rows give
+sign-off's extraction of each round's input and the slack on the old wires
+after the round.
