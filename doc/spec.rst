@@ -880,7 +880,7 @@ Timing was closed in the layout, in steps that each keep a margin set in
   ECO repairs setup to a margin of 0.1 ns (LDC_ECO_SO_SETUP_MARGIN), slew and
   load with 40% in hand (LDC_ECO_SLEW_MARGIN, because sign-off reads the far
   end of a 2 mm tree net 30% slower than the ECO's timer), setup again and
-  hold where an end misses. Unchanged cells keep their places and their wires,
+  hold at every end under 0.03 ns (LDC_ECO_SO_HOLD_MARGIN). Unchanged cells keep their places and their wires,
   and every net that the ECO touched is routed again.
 
 The ECO scripts stand in ``tools/`` and are run from the Makefile. Sign-off
