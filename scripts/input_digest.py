@@ -9,8 +9,10 @@ checkout in another folder gives the same lines.
 
 import argparse
 import hashlib
+import json
 import os
 import sys
+import tomllib
 
 
 def file_digest(path):
@@ -35,6 +37,20 @@ def folder_digest(path):
     return digest.hexdigest()
 
 
+# A configuration read by a stage counts only with the keys that the stage reads:
+# the other top-level keys are left out of its digest.
+def config_digest(path, skipped):
+    if path.endswith(".toml"):
+        with open(path, "rb") as stream:
+            content = tomllib.load(stream)
+    else:
+        with open(path) as stream:
+            content = json.load(stream)
+    kept = {key: value for key, value in content.items() if key not in skipped}
+    text = json.dumps(kept, sort_keys=True, default=str)
+    return hashlib.sha256(text.encode()).hexdigest()
+
+
 def label(path, root):
     full = os.path.abspath(path)
     if root and (full + os.sep).startswith(root + os.sep):
@@ -45,14 +61,19 @@ def label(path, root):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--root", help="print paths under this folder relative to it")
+    parser.add_argument("--skip-keys", default="",
+                        help="comma-separated top-level keys left out of .toml and .json inputs")
     parser.add_argument("paths", nargs="+")
     args = parser.parse_args()
+    skipped = {key for key in args.skip_keys.split(",") if key}
     root = os.path.abspath(args.root) if args.root else None
 
     missing = 0
     for path in args.paths:
         if os.path.isdir(path):
             print(f"{folder_digest(path)}  {label(path, root)}/")
+        elif os.path.isfile(path) and skipped and path.endswith((".toml", ".json")):
+            print(f"{config_digest(path, skipped)}  {label(path, root)} without {','.join(sorted(skipped))}")
         elif os.path.isfile(path):
             print(f"{file_digest(path)}  {label(path, root)}")
         else:
