@@ -137,10 +137,16 @@ PNR_ECO_MAKE = $(PNR_MAKE) FLOW_VARIANT=$(PNR_ECO_TO) LDC_ECO_FROM=$(PNR_ECO_FRO
 PNR_ECO_STAMP = $(PNR_ECO_RESULTS)/eco_inputs.txt
 PNR_ECO_CONFIGS = $(PNR_SIGNOFF_CONFIG) $(addprefix $(PNR_ROOT)/,$(shell sed -n 's/^include *= *//p' $(PNR_SIGNOFF_CONFIG) | tr -d '[],"'))
 PNR_ECO_INPUTS = $(addprefix $(PNR_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 1_2_yosys.v 1_2_yosys.sdc) \
-  $(PNR_ECO_CONFIGS) $(PNR_ROOT)/design.json $(PNR_ROOT)/tools/eco_signoff.tcl $(PNR_ROOT)/flow/config.mk \
+  $(PNR_ROOT)/tools/eco_signoff.tcl $(PNR_ROOT)/flow/config.mk \
   $(PNR_SDC) $(PNR_ROOT)/constraints/func.sdc /opt/signoff $(PNR_PLATFORM) $(FLOW_HOME)/scripts $(FLOW_HOME)/Makefile \
   $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The configurations count without the keys that only other checks read (the
+# bench, faults, crossings, mutants' patience, feed points and the like), so
+# that a new bench run or fault does not redo the rounds.
+PNR_ECO_SKIPPED_KEYS = bench,spec,model,goal,lineage,patience,power,crossing,allow,retimed,fault,frozen,decks
 PNR_ECO_DIGEST = { python3 $(PNR_ROOT)/scripts/input_digest.py --root $(PNR_ROOT) $(sort $(PNR_ECO_INPUTS)) \
+  && python3 $(PNR_ROOT)/scripts/input_digest.py --root $(PNR_ROOT) --skip-keys $(PNR_ECO_SKIPPED_KEYS) \
+     $(sort $(PNR_ECO_CONFIGS) $(PNR_ROOT)/design.json) \
   && echo "settings threads=$(PNR_THREADS) aim=$(PNR_AIM) revision=$(LDC_REVISION) rounds=$(PNR_ECO_FIRST),$(PNR_ECO_SECOND),$(PNR_ECO_VARIANT)" \
   && echo "layout tool $$($(PNR_EXE) -version 2>&1 | head -n 1)" \
   && echo "extraction $$(signoff --version 2>&1 | head -n 1), $$(openroad -version 2>&1 | head -n 1)" \
