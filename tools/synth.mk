@@ -49,7 +49,7 @@ EQCHECK_DIR = $(SYNTH_DIR)/eqcheck
 eqcheck: $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	gatesyn ref --top colyton_ldc $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	gatesyn ref --top colyton_ldc $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out --names flat \
 	  $(if $(TAPS),-G TAPS=$(TAPS)) --threads 4 -o $(EQCHECK_DIR)/in/ref.v \
 	  --findings $(EQCHECK_DIR)/in/ref.findings $(SYNTH_RTL) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { tail -n 30 $(EQCHECK_DIR)/ref.log; exit 1; }

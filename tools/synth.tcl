@@ -42,7 +42,11 @@ set_reset_inputs {rst_n apb_presetn}
 # cells keep their unit's path in the flat netlist
 set_keep_hierarchy -all -across
 
-read_rtl -top colyton_ldc {*}$parameters $sources
+# register names as sign-off's rtl check reads the RTL
+# An unpacked array is named by one index over the whole array, with element 0 at
+# the top bits as slang lays it out (horizontal_product[1][2][14] becomes
+# horizontal_product[212]). Only names change, not the logic.
+read_rtl -arrays registers -top colyton_ldc {*}$parameters $sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # clock gates are instantiated; one whose enable is constant must stay too
