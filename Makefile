@@ -34,9 +34,9 @@ bench-4state:
 model-check:
 	python3 model/test_ldc_model.py
 
-# sign-off of the sources: lock, design, bench and mutants
+# sign-off of the sources: lock, design, bench, coverage, mutants and planted faults
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(JOBS) --out build/signoff/test
 
 # layout through placement, with the floorplan check and the picture
 place: synth pnr-place pnr-view

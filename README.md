@@ -133,7 +133,7 @@ versions and steps are given in tools/.
 
 The test command, which CI runs with the rest of `.ci/run`:
 
-    signoff run signoff/colyton_ldc.toml --only lock,design,bench,coverage,mutants
+    signoff run signoff/colyton_ldc.toml --only lock,design,bench,coverage,mutants,faults
 
 `make signoff` synthesizes, builds the layout to GDS, runs the three ECO rounds
 on sign-off's extraction (`make pnr-eco`), the whole sign-off on the last
