@@ -71,24 +71,6 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge takes the transfer in the setup phase and answers in the access phase, which a compliant manager always follows with PENABLE"
 
-# registers that synthesis recoded
-[[retimed]]
-registers = ["u_coord.g_plane*"]
-reason = "synthesis recodes the coordinate planes' product registers, so the register pairing leaves them out; the equivalence check of the netlist against the RTL (make eqcheck) proves them"
-
-# Registers of two-index arrays keep both indices in the netlist
-# (horizontal_product[1][2][14]) and one flattened index in the RTL as the
-# check reads it (horizontal_product[46]), so the pairing leaves them out, and
-# the registers that they feed can't be paired by their next states. The
-# equivalence check of the netlist against the RTL (make eqcheck) proves them.
-[[retimed]]
-registers = ["u_filter_*.g_table.*", "u_filter_*.vertical_value*", "u_filter_*.gain_product*"]
-reason = "the filters' product arrays have two indices in the netlist and one in the RTL as read, so the pairing leaves them and the sums that they feed out; make eqcheck proves them"
-
-[[retimed]]
-registers = ["u_coord.g_entry*", "u_coord.head*", "u_coord.token_rho_square*"]
-reason = "the coordinate unit's record queue reads the recoded plane registers, so their next states can't be paired; make eqcheck proves them"
-
 # The kit's extra rules ran over 75 minutes on one core each at this die size and
 # are left out, as a release run leaves them out above 10,000 cells.
 [decks]
