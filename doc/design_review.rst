@@ -3,8 +3,9 @@ COLYTON-LDC design review
 
 The plan of COLYTON-LDC was reviewed twice against its requirements before
 design work, by working concrete cases through it. Finding 16 was added after
-RTL freeze. Every finding below changed the plan or the specification. The last column names the bench run, model or
-layout run that shows the fix. A run named there that does not exist yet says
+RTL freeze. Every finding of the first two tables changed the plan or the
+specification. The last column names the bench run, model or layout run that
+shows the fix. A run named there that does not exist yet says
 so. For the high findings of function it also names the fault that sign-off's
 faults check plants in a copy of the RTL, which that bench run must fail.
 
@@ -207,3 +208,121 @@ Second review
        after each kind of reset, with its data, PREADY and PSLVERR checked) and
        ``reset_apb``, and every bench run's reads; the crossings check of the
        next whole sign-off run, which does not exist yet
+
+Review of the read data register
+--------------------------------
+
+The change of finding 16 was reviewed by a reader who had no part in it and was
+given only the requirements and the changed sections of the specification and
+the interface. Each finding was then worked through the RTL. Sections named
+below are those of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - A read could take the acknowledge of an earlier request: a grid read
+       waiting for the coordinate generator when ``apb_presetn`` is held for
+       its minimum, or a write answered with PSLVERR whose acknowledge comes
+       late.
+     - high
+     - Not a fault of the design. A grid access never waits for the
+       coordinate generator, the core acknowledges only a request that is
+       still high and is idle 8 ``clk`` cycles (51.6 ns) after the request
+       falls, the bridge leaves an APB reset with its synchronized
+       acknowledge high, and it raises no request while it answers PSLVERR.
+       The rules are now stated (Register access, Resets).
+     - bench run ``crossing``: a core reset at every ``clk`` cycle of four
+       kinds of access, and an APB reset at every ``clk`` cycle of a read
+       followed by a read at the release
+   * - 18
+     - An access set up while the bridge is still held by its reset
+       synchronizer could be missed, and an acknowledge that is already low
+       never falls.
+     - medium
+     - Not a fault of the design. The bridge takes an access in any cycle
+       with PSEL high once it is ready, so the access phase serves as well.
+       The rule and the release delay of 7 ``apb_pclk`` edges are now
+       stated (Register access, Resets).
+     - bench runs ``crossing`` and ``reset_apb`` (a read set up in the first
+       cycle after each reset)
+   * - 19
+     - Register reads back to back were said to start every 9 cycles, 8 at
+       some phases, but the acknowledge must fall and be seen low first.
+     - medium
+     - Fixed in the specification (Register access). Reads back to back give
+       PREADY every 10 cycles, or 9 at about one phase in ten, with the
+       return of the request and the acknowledge derived.
+     - bench run ``crossing`` (PREADY every 9 to 10 cycles) and five other
+       runs (10)
+   * - 20
+     - A read in flight when ``rst_n`` falls can end OKAY, against the
+       statement that such an access ends with PSLVERR. The priority of the
+       two answers was not given.
+     - medium
+     - Fixed in the specification (Resets). An access whose PREADY register
+       is set at the first or second ``apb_pclk`` edge after ``rst_n`` falls
+       ends OKAY with its data, and PSLVERR takes priority at the third.
+     - bench run ``crossing`` (reads cut by a core reset answered OKAY with
+       their data or with PSLVERR)
+   * - 21
+     - The PSLVERR bound after ``rst_n`` rises named no reference event, and
+       the other reset cases and the answer latency were missing.
+     - medium
+     - Fixed in the specification (Resets). An access set up more than 45.8 ns
+       after ``rst_n`` rises ends OKAY, also after both resets in either
+       order. An APB reset alone gives no PSLVERR, and PSLVERR comes in the
+       first cycle of the access phase.
+     - bench run ``crossing``, which now holds PSLVERR to that bound and
+       prints the latest one seen (19.7 ns)
+   * - 22
+     - The latency of grid accesses and their wait for the coordinate
+       generator were not bounded.
+     - medium
+     - Fixed in the specification (Register access). The grid access takes 6
+       ``clk`` cycles for a write and 7 for a read and never waits, because
+       it takes the SRAMs ahead of the generator.
+     - bench runs ``crossing`` (grid reads of 8 to 9 cycles) and ``mapload``
+   * - 23
+     - ``apb_prdata`` was said never to be unknown, but a grid read of an
+       unwritten word returns an unknown word in simulation, and the
+       register is not defined before an APB reset.
+     - medium
+     - Fixed in the specification (Register access) and the interface.
+       ``apb_prdata`` holds the last word read, or 0 after an APB reset, and
+       is defined once ``apb_presetn`` has been applied.
+     - four-state runs of the bench (no unknown ``apb_prdata`` at the end of a
+       read)
+   * - 24
+     - The bound of the crossing into the read data register was not given,
+       and the list of crossings left out the request, the acknowledge and
+       the core reset.
+     - medium
+     - Fixed in the specification (Clocking). Every crossing is listed with
+       its bound, and the held values are shown to settle 2 cycles of the
+       receiving clock before use.
+     - the crossings check of the next whole sign-off run, which does not
+       exist yet
+   * - 25
+     - The outcome of writes cut off by a reset was not given. A grid write
+       answered with PSLVERR can already be in the SRAM.
+     - medium
+     - Fixed in the specification (Resets). A cut-off write is carried out
+       whole or not at all, and is carried out if its request rose more than
+       one ``clk`` cycle before the reset.
+     - bench run ``crossing`` (a grid write cut by a core reset at every
+       ``clk`` cycle reads back as the old or the new word)
+   * - 26
+     - "Raises PREADY one cycle later" can be read as one cycle after the
+       load, and the extra cycle applies to writes too.
+     - low
+     - Fixed in the specification (Register access) and the interface.
+       PREADY rises with the read data register, one cycle after the
+       synchronized acknowledge, for reads and writes.
+     - every bench run's accesses

@@ -51,9 +51,18 @@ stays high until the transfer.
 The APB port follows the APB3 protocol and inserts wait states until the core
 has carried out the access (specification, section Register access).
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are driven from registers on
-``apb_pclk`` and depend combinationally on no input. ``apb_prdata`` carries
-the read data in the cycle in which ``apb_pready`` is high, and has the same
-output budget against ``apb_pclk`` as the other APB outputs.
+``apb_pclk`` and depend combinationally on no input. ``apb_pready`` rises one
+cycle after the bridge has seen the core's acknowledge, for reads and writes,
+and ``apb_prdata`` takes the read data at the same edge. ``apb_prdata`` has
+the same output budget against ``apb_pclk`` as the other APB outputs. It holds
+the word of the last read until the next read, or 0 after an APB reset, and is
+defined once ``apb_presetn`` has been applied.
+
+While the core is in reset, as the bridge sees it, ``apb_pready`` and
+``apb_pslverr`` are both high, also in setup phases, so every access ends with
+PSLVERR in its first cycle of the access phase. The specification (section
+Resets) gives the time after ``rst_n`` rises from which every access ends OKAY,
+and the outcome of accesses cut off by either reset.
 
 Register map
 ------------

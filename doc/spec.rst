@@ -331,34 +331,84 @@ Register access
 ---------------
 
 The registers live in the core domain. The bridge (``ldc_apb_bridge``) takes
-an access in its setup phase, holds its address, direction and write data and
-raises a request. The core takes the access once its synchronizer has passed
-the request, and raises its acknowledge when the access is done. For a read it
-first loads the word into its held read data, which stays unchanged until the
-next request. The bridge loads the held read data into its read data register
-in the cycle in which the synchronized acknowledge meets a read request, and
-raises PREADY one ``apb_pclk`` cycle later. ``apb_prdata`` and ``apb_pready``
-therefore come from ``apb_pclk`` registers. Writes leave the read data
-register unchanged. A new access is taken only after the bridge has seen the
-acknowledge fall.
+an access in the first ``apb_pclk`` cycle with PSEL high in which it is out of
+reset, does not see the core in reset, and has both its request and its
+synchronized acknowledge low. With the bridge idle this is the setup phase.
+Otherwise it is a later cycle of the access phase, and because PSEL stays high
+until PREADY no access is missed. The bridge holds the address, direction and
+write data and raises its request at the end of that cycle. The core takes the
+access once its synchronizer has passed the request and raises its acknowledge
+when the access is done. For a read it loads the word into its held read data
+at the same ``clk`` edge, and the word stays unchanged until the core takes its
+next read.
 
-An access takes the request synchronizer (3 ``clk`` cycles), the core's part
-(1 ``clk`` cycle for a register write, 2 for a register read, and longer for a
-grid access, which waits for the coordinate generator), the acknowledge
-synchronizer (3 ``apb_pclk`` cycles) and the read data register (1 ``apb_pclk``
-cycle). At the nominal clocks, an access that finds the bridge idle lasts the
-following number of ``apb_pclk`` cycles, from its setup phase to the cycle with
-PREADY, both counted. Register reads back to back start every 9 cycles (8 at
-some phases of the two clocks).
+In the cycle in which the synchronized acknowledge meets the request, the
+bridge lowers its request, loads the held read data into its read data register
+(reads only) and sets its PREADY register. PREADY is therefore high in the next
+cycle, together with the new ``apb_prdata``, for reads and writes alike. The
+core lowers its acknowledge once its synchronizer has passed the fallen request.
+``apb_prdata`` holds the word of the last read loaded, or 0 after an APB reset,
+and is defined once ``apb_presetn`` has been applied. A grid read of a word
+that was never written returns whatever the SRAM holds, which is unknown in
+simulation.
 
-=============================================  ==============
-access                                         cycles
-=============================================  ==============
-register write                                 6 or 7
-register read                                  7
-grid write                                     6 to 8
-grid read, coordinate generator not reading    8 or 9
-=============================================  ==============
+Each acknowledge belongs to the request that is high. The bridge raises no
+request while it sees the core in reset or its synchronized acknowledge high,
+and it leaves an APB reset with that acknowledge high, so its first access
+waits until the core's acknowledge has been seen low. The core raises its
+acknowledge only if the request is still high when the access is done, and
+lowers it at the edge after the synchronized request falls. A grid access
+whose request falls before the coordinate generator answers is finished at the
+SRAM without an acknowledge. The longest return is a grid access taken just as
+the request falls: 3 ``clk`` cycles for the synchronizer and 5 for the grid
+access, after which the core is idle with its acknowledge low, 8 cycles
+(51.6 ns) after the request fell.
+
+The core's part, from the synchronized request to the acknowledge, takes 1
+``clk`` cycle for a register write and 2 for a register read. A grid write of a
++0 word goes only to the staging register and counts as a register write. A
+grid access to the SRAM takes 6 cycles for a write and 7 for a read. It never
+waits for the coordinate generator. The register access drives the grid SRAM
+pins from the first edge after its request reaches the coordinate generator,
+and a read of the generator due at that edge waits one cycle. The
+acknowledge therefore rises ``d`` after the request, with ``d`` between ``2 +
+k`` and ``3 + k`` ``clk`` cycles for a core part of ``k`` cycles (the
+synchronizer samples on the first ``clk`` edge after the request). The
+bridge samples it on the first ``apb_pclk`` edge after that, sees it two edges
+later and sets PREADY at the next edge, so an access that finds the bridge idle
+lasts ``5 + ceil(d / 20 ns)`` cycles of ``apb_pclk``, from its setup phase to
+the cycle with PREADY, both counted. At the nominal clocks this gives the
+following. The last column is what the bench runs print for accesses set up at
+least 8 cycles after the previous access ended.
+
+=================  ==============  ================  ===========
+access             core part,      ``apb_pclk``      printed
+                   ``clk`` cycles  cycles
+=================  ==============  ================  ===========
+register write     1               6 or 7            6 to 7
+grid write, +0     1               6 or 7            6
+register read      2               7                 7
+grid write, +4     6               8
+grid read          7               8 or 9            8 to 9
+=================  ==============  ================  ===========
+
+A write that takes 1 ``clk`` cycle in the core lasts 6 cycles only when the
+first ``clk`` edge after the request comes within 0.65 ns of it (20 ns less 3
+``clk`` cycles), and a grid read lasts 8 when that edge comes within 1.94 ns.
+Runs ``frames`` and ``counterexamples`` print register writes of 6 to 7
+cycles, ``mapload`` grid writes of 6, ``crossing`` and four other runs
+register reads of 7, and ``crossing`` grid reads of 8 to 9. No run finds the
+bridge idle before a +4 write, because the +0 write goes just before it.
+
+The request falls at the edge that sets PREADY. The core's acknowledge falls 3
+to 4 ``clk`` cycles (19.4 to 25.8 ns) later, the bridge sees it low 3 or 4
+edges after the request fell, and takes the next access in the following
+cycle. A register read takes its request 1 edge after the setup phase and drops
+it 5 edges later, so register reads back to back give PREADY every 10 cycles,
+or every 9 when the acknowledge falls within 20 ns (the first ``clk`` edge after
+the request falls comes within 0.65 ns of it). Bench run ``crossing`` prints
+PREADY every 9 to 10 cycles for reads back to back, and the other runs with
+such reads print 10.
 
 Malformed input
 ---------------
@@ -409,59 +459,126 @@ Resets
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are
 active low and asserted asynchronously. Each is released into its own domain by
-a synchronizer.
+a synchronizer, at the 4th edge of its clock after the port rises (three stages
+and the copy stage of each unit).
 
 =======================  ====================================================
 reset                    effect
 =======================  ====================================================
 ``rst_n`` alone          registers to reset values, stream logic idle, line
                          cache contents lost, grid contents kept; an APB
-                         access in flight ends with PSLVERR
+                         access in flight ends with PSLVERR, or OKAY if the
+                         core acknowledged it before ``rst_n`` fell
 ``apb_presetn`` alone    the bridge only; the stream runs on with the
-                         committed set, no output pixel changes; an access
-                         in flight is abandoned
+                         committed set, and the reset itself changes no
+                         output pixel; an access in flight is abandoned
+                         without PREADY
 both                     both of the above
 =======================  ====================================================
 
-While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low and
-``apb_pready`` answers every access with PSLVERR. After a core reset the input
-stage drops pixels until the next TUSER. An APB reset alone does not touch the
-input stage.
+While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low. After
+a core reset the input stage drops pixels until the next TUSER. An APB reset
+alone does not touch the input stage.
 
 The registers that drive SRAM pins, and every register that feeds them, take a
 reset that asserts on a ``clk`` edge (the output of a synchronizer without
 reset), so no SRAM pin changes inside the macro's hold window when ``rst_n``
-falls, and a grid word survives a core reset except for a write still waiting in
-the bridge. The held address and data registers of the bridge, and the read
-data held in the core, have no reset, so an APB reset cannot change them while
-the core samples them. The bridge's read data register, which the core never
-samples, is cleared by an APB reset. An access answered with PSLVERR returns
-no defined read data, but ``apb_prdata`` is never unknown. It holds a word that
-the core has read, or 0 after an APB reset.
+falls, and a grid word survives a core reset. The held address and data
+registers of the bridge, and the read data held in the core, have no reset, so
+an APB reset cannot change them while the core samples them. The bridge's read
+data register, which the core never samples, is cleared by an APB reset.
 
-After ``rst_n`` rises, an APB access can still end with PSLVERR for up to 4
-cycles of ``clk`` plus 4 cycles of ``apb_pclk``, the time the bridge takes to
-see the core leave reset.
+The bridge sees the core in reset through a three-stage synchronizer. While it
+does, ``apb_pready`` and ``apb_pslverr`` are both high, so every access ends
+with PSLVERR in its first cycle of the access phase, and the bridge raises no
+request. ``rst_n`` falls at the bridge's synchronizer at once, so the bridge
+sees it at the 3rd ``apb_pclk`` edge after it falls (40 to 60 ns), and an
+access in flight ends with PSLVERR in the cycle after that edge. An access
+whose PREADY register is set at the 1st or 2nd edge ends OKAY, with its read
+data. Its acknowledge was sampled before ``rst_n`` fell, so the core had
+carried it out before its reset. When the PREADY register is set at the edge at
+which the bridge sees the core reset, PSLVERR takes priority, and a read still
+loads its word.
+
+After ``rst_n`` rises, the core leaves reset at the 4th ``clk`` edge and the
+bridge sees that at the 3rd ``apb_pclk`` edge after it, at most 4 ``clk`` plus
+3 ``apb_pclk`` cycles (85.8 ns) after ``rst_n`` rises. PSLVERR is only seen
+at the end of an access phase, so an access whose setup phase starts more
+than 4 ``clk`` plus 1 ``apb_pclk`` cycles (45.8 ns) after ``rst_n`` rises ends
+OKAY. The same holds when both resets are released, in either order, because
+an APB reset clears the bridge's view of the core reset and the bridge takes
+it again from the core. After ``apb_presetn`` alone no access ends with
+PSLVERR. Bench run ``crossing`` checks the bound on reads set up in the first
+``apb_pclk`` cycle after each of 16 core resets, and the latest of them
+answered with PSLVERR was set up 19.7 ns after the release.
+
+After ``apb_presetn`` rises the bridge leaves reset at the 4th ``apb_pclk``
+edge. Its synchronized acknowledge starts high and shows the core's
+acknowledge 3 edges later, so the first access is taken in the cycle after the
+7th ``apb_pclk`` edge. An access set up earlier waits with PREADY low. The
+abandoned request falls with ``apb_presetn``, and the core returns to idle with
+its acknowledge low within the 8 ``clk`` cycles (51.6 ns) given in the section
+on register access, long before the bridge samples it.
+
+A write cut off by a reset is carried out whole or not at all. With
+``apb_presetn`` the request falls at once. A write whose request was high at a
+``clk`` edge has passed the first synchronizer stage and is carried out, and
+this is certain when the request rose more than one ``clk`` cycle before
+``apb_presetn`` fell. With ``rst_n`` the core's registers return to their reset
+values anyway, so only a grid write to the SRAM (+4) matters. The core still
+takes requests until the clock-edge reset acts at the 5th ``clk`` edge after
+``rst_n`` falls, and a grid write reaches the SRAM only if the core took it by
+the 3rd edge, because its SRAM pins are loaded at the next edge. A grid write
+whose request rose more than one ``clk`` cycle before ``rst_n`` fell is in the
+SRAM, although it is answered with PSLVERR. One whose request rose after
+``rst_n`` fell is dropped, and one in between may go either way.
 
 Each reset must be held for at least 4 cycles of ``apb_pclk`` and 4 cycles of
 ``clk`` (105.8 ns with both clocks at their nominal periods). That covers the
-three-stage synchronizers of both domains and the return of the handshake. In
-scan shift (``scan_mode`` = 1) every internal reset is held inactive. The first
-stage of each reset synchronizer takes its port directly, so ``rst_n`` and
-``apb_presetn`` must be held high during scan shift.
+synchronizers of both domains and the return of the handshake (8 ``clk``
+cycles). In scan shift (``scan_mode`` = 1) every internal reset is held
+inactive. The first stage of each reset synchronizer takes its port directly,
+so ``rst_n`` and ``apb_presetn`` must be held high during scan shift.
 
 Clocking
 --------
 
 ``clk`` (155 MHz) clocks the stream and the registers. ``apb_pclk`` (50 MHz,
-asynchronous) clocks only the bridge. The only data that crosses between them
-is the bridge's held address and data, qualified by a synchronized request, and
-the core's held read data, which the bridge's read data register loads only
-with the synchronized acknowledge. Every APB output leaves ``apb_pclk``
+asynchronous) clocks only the bridge. Every APB output leaves ``apb_pclk``
 registers, so its port budget is timed against ``apb_pclk``. Every SRAM
 clock pin is clocked about 0.8 ns ahead of the registers that drive and capture
 it, so the read path gains 0.8 ns and the paths into the macros give it up from
 their larger margin.
+
+The following signals cross between the clocks. Each path is bounded by a
+maximum delay without clock latency, and none has a hold check, because the
+clocks are asynchronous. The bounds into ``apb_pclk`` end at register data
+pins, so ``apb_prdata`` keeps its own output budget.
+
+==========================  ================  ==============================  =========
+signal                      direction         taken by                        bound
+==========================  ================  ==============================  =========
+request                     to ``clk``        three-stage synchronizer        6.45 ns
+held address, direction     to ``clk``        the core, with the              6.45 ns
+and write data                                synchronized request
+acknowledge                 to ``apb_pclk``   three-stage synchronizer        20 ns
+held read data              to ``apb_pclk``   the read data register, with    20 ns
+                                              the synchronized acknowledge
+core reset, as the bridge   to ``apb_pclk``   three-stage synchronizer        20 ns
+sees it
+==========================  ================  ==============================  =========
+
+A bound of one period of the receiving clock is enough for the held values,
+because each changes only at the edge that raises its qualifier. The held
+address and data change with the request, the core samples the request at the
+first ``clk`` edge after it and uses the held values 3 edges later, so they
+settle at least 2 ``clk`` cycles before use. The held read data changes with
+the acknowledge, which the bridge samples at the first ``apb_pclk`` edge after
+it, and the read data register loads it 3 edges later, so it settles at least
+2 ``apb_pclk`` cycles (40 ns) before the load. The ports ``rst_n`` and
+``apb_presetn`` enter only through their own reset synchronizers and are
+bounded to one period of their clock. In scan shift every crossing is bounded
+to one shift period (40 ns).
 
 Models
 ------

@@ -28,6 +28,7 @@ module ldc_tb;
   int max_cycles = 2000000;
   real apb_phase_ns = 0.0;
   real min_reset_ns = 0.0;
+  real error_window_ns = 0.0;
 
   // ports
   logic clk = 1'b0;
@@ -169,6 +170,8 @@ module ldc_tb;
   bit [31:0] release_read_expected = 0;
   int release_reads = 0;
   int release_errors = 0;
+  int abandoned_accesses = 0;
+  real release_error_latest_ns = 0.0;
 
   // cycles from setup to PREADY of accesses that find the bridge idle, by kind
   localparam int IDLE_BRIDGE_CYCLES = 8;
@@ -177,6 +180,11 @@ module ldc_tb;
   realtime reset_end = 0.0;
   int idle_cycles_least [4] = '{default: 0};
   int idle_cycles_most [4] = '{default: 0};
+
+  // PREADY to PREADY of a register read set up in the cycle after a register read
+  bit last_register_read = 0;
+  int read_period_least = 0;
+  int read_period_most = 0;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: %s (test %s, %0.3f ns)", message, test_name, $realtime);
@@ -217,6 +225,7 @@ module ldc_tb;
     gap_random = next_random(32'h2545_f491 ^ (seed * 32'h0001_0003)) | 32'd1;
     ready_random = next_random(32'h6c07_8965 ^ (seed * 32'h0003_0001)) | 32'd1;
     min_reset_ns = 4.0 * period_ns + 4.0 * APB_PERIOD_NS;
+    error_window_ns = 4.0 * period_ns + APB_PERIOD_NS;
   endtask
 
   task automatic load_case();
@@ -316,7 +325,8 @@ module ldc_tb;
   endtask
 
   // The read is posted at the release, so the master selects the block at the next apb_pclk edge.
-  // PSLVERR may answer it and its repeats only while the bridge can still see the core reset.
+  // PSLVERR may answer it and its repeats only while the bridge can still see the core reset, which it
+  // stops seeing 4 clk plus 3 apb_pclk cycles after the release, and PSLVERR comes in an access phase.
   task automatic read_at_release(input bit core_reset);
     realtime release_time;
     string reset_name;
@@ -337,10 +347,14 @@ module ldc_tb;
       if (error !== 1'b0 && error !== 1'b1)
         fail($sformatf("command %0d: read of %04h at the release of a reset answered PSLVERR %b", current_step,
                        release_read_address, error));
-      if (error && !(core_reset && apb_setup_time - release_time < min_reset_ns))
+      if (error && !(core_reset && apb_setup_time - release_time <= error_window_ns))
         fail($sformatf("command %0d: read of %04h set up %0.1f ns after the release of %s answered PSLVERR",
                        current_step, release_read_address, apb_setup_time - release_time, reset_name));
-      if (error) release_errors++;
+      if (error) begin
+        release_errors++;
+        if (apb_setup_time - release_time > release_error_latest_ns)
+          release_error_latest_ns = apb_setup_time - release_time;
+      end
     end while (error);
     if (read_data !== release_read_expected)
       fail($sformatf("command %0d: read of %04h at the release of a reset returned %08h, expected %08h", current_step,
@@ -541,14 +555,19 @@ module ldc_tb;
                        real'(throughput_floor) / 1000.0));
     end
     if (cadence_beats > 0) $display("bench: %0d output beats held to the stall-free cadence", cadence_beats);
+    if (abandoned_accesses > 0) $display("bench: %0d accesses abandoned by an APB reset", abandoned_accesses);
     if (release_reads > 0)
-      $display("bench: %0d reads at the release of a reset, %0d answers with PSLVERR before them", release_reads,
-               release_errors);
+      $display("bench: %0d reads at the release of a reset, %0d answers with PSLVERR before them%s", release_reads,
+               release_errors, release_errors > 0 ? $sformatf(", the last set up %0.1f ns after the release",
+                                                               release_error_latest_ns) : "");
     foreach (idle_cycles_most[kind]) begin
       if (idle_cycles_most[kind] > 0)
         $display("bench: %s with the bridge idle, %0d to %0d apb_pclk cycles", ACCESS_KIND[kind],
                  idle_cycles_least[kind], idle_cycles_most[kind]);
     end
+    if (read_period_most > 0)
+      $display("bench: register reads back to back, PREADY every %0d to %0d apb_pclk cycles", read_period_least,
+               read_period_most);
     $display("bench: %0d beats checked, %0d discarded after resets, %0d cycles", beats_checked,
              beats_received - beats_checked, cycle);
     $display("BENCH PASS");
@@ -748,8 +767,30 @@ module ldc_tb;
     if (cycles > idle_cycles_most[kind]) idle_cycles_most[kind] = cycles;
   endfunction
 
+  function automatic void count_read_period(input logic [13:0] address, input logic write);
+    int cycles;
+    if (write || address >= GRID_WINDOW || !last_register_read) return;
+    if (reset_end > apb_last_end || apb_setup_time - apb_last_end > APB_PERIOD_NS + 1.0) return;
+    cycles = int'(($realtime - apb_last_end) / APB_PERIOD_NS);
+    if (read_period_most == 0 || cycles < read_period_least) read_period_least = cycles;
+    if (cycles > read_period_most) read_period_most = cycles;
+  endfunction
+
   always @(posedge apb_pclk) begin
-    case (apb_state)
+    // an APB reset abandons the access in flight, which ends without an answer
+    if (reset_acted && !apb_presetn && apb_state != APB_IDLE) begin
+      if (!apb_request_loose)
+        fail($sformatf("APB access to %04h cut by an APB reset, but only loose accesses may be", apb_paddr));
+      apb_last_end = $realtime;
+      last_register_read = 1'b0;
+      apb_result_data <= 'x;
+      apb_result_error <= 'x;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_completed <= apb_completed + 1;
+      apb_state <= APB_IDLE;
+      abandoned_accesses++;
+    end else case (apb_state)
       APB_IDLE: begin
         if (apb_requests != apb_completed) begin
           apb_psel <= 1'b1;
@@ -773,7 +814,11 @@ module ldc_tb;
           if (apb_request_loose && !apb_pwrite && apb_pslverr === 1'b0 && apb_prdata !== apb_request_data)
             fail($sformatf("APB read of %04h answered OKAY with %08h, expected %08h", apb_paddr, apb_prdata,
                            apb_request_data));
-          if (apb_pslverr === 1'b0) count_access_cycles(apb_paddr, apb_pwrite, apb_wait + 2);
+          if (apb_pslverr === 1'b0) begin
+            count_access_cycles(apb_paddr, apb_pwrite, apb_wait + 2);
+            count_read_period(apb_paddr, apb_pwrite);
+          end
+          last_register_read = apb_pslverr === 1'b0 && !apb_pwrite && apb_paddr < GRID_WINDOW;
           apb_last_end = $realtime;
           apb_result_data <= apb_prdata;
           apb_result_error <= apb_pslverr;

@@ -646,6 +646,21 @@ def crossing():
         case.read(ldc.STRIPE)
         case.read_point(plane, index)
 
+    # apb reset in the middle of a read, at every clk cycle of the handshake, and a
+    # register read at the release, which must not take the abandoned read's acknowledge
+    for delay in range(HANDSHAKE_CYCLES):
+        plane, index = points[delay % len(points)]
+        if delay % 2:
+            address = ldc.grid_address(plane, index, upper=delay % 4 == 3)
+        else:
+            address = ldc.COEF_B
+        case.read(ldc.STATUS)
+        case.access_async(address, 0, case.block.read(address))
+        if delay:
+            case.wait(delay)
+        case.reset_apb(read=(ldc.ID, ldc.STRIPE)[delay % 2])
+        case.read(address)
+
     # both resets after an access, and a read at the release
     for delay in range(8):
         plane, index = points[(delay + 2) % len(points)]
