@@ -291,6 +291,15 @@ entries per plane and never sees the stall. It reads the grid SRAMs for the four
 points of a cell at the start of each stripe row and two new points each time
 ``gx`` advances, so it needs 4 extra cycles per row and 2 per grid cell.
 
+A grid register access (a read of either word of a grid point, or a write to
+its +4 word) takes the grid SRAM port for exactly one cycle. The three grid
+SRAMs share one address, so the coordinate generator reads none of them in that
+cycle and makes a read that falls due then one cycle later. Each grid access
+therefore delays the coordinate generator, and with it the output stream, by at
+most one cycle. A frame during which N grid accesses are made ends at most N
+cycles later than the same frame without them. A write to the +0 word only
+loads the staging register and takes no cycle of the grid SRAMs.
+
 Configuration
 -------------
 

@@ -87,6 +87,33 @@ def grid_fields(word):
     return signed(word, 16), signed(word >> 16, 16), (word >> 32) & 0xFFFF
 
 
+# cost of a grid register access
+# A read of either word and a write of the +4 word reach the grid SRAM. A write of the +0
+# word only loads the staging register.
+GRID_ACCESS_PORT_CYCLES = 1
+GRID_ACCESS_DELAY_CYCLES = 1
+
+
+def is_grid_access(address, write):
+    address &= 0x3FFC
+    return GRID_BASE <= address < GRID_END and (not write or bool(address & 4))
+
+
+def grid_port_cycles(accesses):
+    """Cycles of each plane's grid SRAM port taken by (address, write) register accesses."""
+    cycles = [0] * PLANES
+    for address, write in accesses:
+        if is_grid_access(address, write):
+            plane = ((address & 0x3FFC) - GRID_BASE) // GRID_PLANE_STRIDE
+            cycles[plane] += GRID_ACCESS_PORT_CYCLES
+    return cycles
+
+
+def grid_access_delay(count):
+    """Most cycles by which count grid accesses can delay the output stream."""
+    return GRID_ACCESS_DELAY_CYCLES * count
+
+
 class TimingDependent(Exception):
     """The outcome of this event order depends on cycle timing, which the model does not have."""
 
@@ -347,6 +374,7 @@ class Ldc:
         self.grid = [[None] * GRID_WORDS for _ in range(PLANES)]
         self.output = []
         self.output_frames = 0
+        self.grid_accesses = 0
         self.reset_core()
 
     # resets
@@ -370,6 +398,7 @@ class Ldc:
     def write(self, address, data):
         address &= 0x3FFC
         data &= 0xFFFFFFFF
+        self.grid_accesses += is_grid_access(address, True)
         if address == CTRL:
             self.hold = bool(data & 1)
         elif address == STATUS:
@@ -391,6 +420,7 @@ class Ldc:
 
     def read(self, address):
         address &= 0x3FFC
+        self.grid_accesses += is_grid_access(address, False)
         if address == CTRL:
             return int(self.hold)
         if address == STATUS:

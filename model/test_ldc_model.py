@@ -281,6 +281,31 @@ def check_commit_queue():
     assert block.read(ldc.grid_address(0, 0, upper=True)) == ldc.UNITY_GAIN
 
 
+def check_grid_access_cost():
+    lower = ldc.grid_address(1, 40)
+    upper = ldc.grid_address(1, 40, upper=True)
+    accesses = [(lower, True), (upper, True), (ldc.grid_address(2, 7), False),
+                (ldc.grid_address(2, 7, upper=True), False), (ldc.STATUS, False), (ldc.CENTER, True)]
+    assert ldc.grid_port_cycles(accesses[:1]) == [0, 0, 0]
+    assert ldc.grid_port_cycles(accesses) == [0, 1, 2]
+    assert ldc.grid_access_delay(0) == 0
+    assert ldc.grid_access_delay(3) == 3
+
+    # the block counts the same accesses
+    block = ldc.Ldc()
+    block.write(lower, 0x12345678)
+    block.write(upper, 0x4000)
+    block.write(ldc.grid_address(2, 7), 0)
+    block.write(ldc.grid_address(2, 7, upper=True), 0)
+    before = block.grid_accesses
+    for address, write in accesses:
+        if write:
+            block.write(address, 0x4000)
+        else:
+            block.read(address)
+    assert block.grid_accesses - before == sum(ldc.grid_port_cycles(accesses))
+
+
 CHECKS = [
     check_catmull_rom_weights,
     check_lagrange_and_bilinear_weights,
@@ -297,6 +322,7 @@ CHECKS = [
     check_no_complete_row,
     check_registers,
     check_commit_queue,
+    check_grid_access_cost,
 ]
 
 

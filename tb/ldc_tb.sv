@@ -493,6 +493,10 @@ module ldc_tb;
           release_read_address = a[13:0];
           release_read_expected = d;
         end
+        8'h11: begin
+          length_reference[int'(a[7:0])] = int'(a[15:8]);
+          length_extra[int'(a[7:0])] = int'(d);
+        end
         default: fail($sformatf("command %0d has the unknown code %02h", step, op));
       endcase
       steps_done++;
@@ -554,6 +558,7 @@ module ldc_tb;
         fail($sformatf("output throughput %0.4f pixels per cycle, less than %0.3f", throughput,
                        real'(throughput_floor) / 1000.0));
     end
+    check_frame_lengths();
     if (cadence_beats > 0) $display("bench: %0d output beats held to the stall-free cadence", cadence_beats);
     if (abandoned_accesses > 0) $display("bench: %0d accesses abandoned by an APB reset", abandoned_accesses);
     if (release_reads > 0)
@@ -748,6 +753,51 @@ module ldc_tb;
       endcase
     end
   end
+
+  // frame lengths
+  // A frame runs from the cycle its TUSER pixel is accepted to its last output beat. The n-th
+  // TUSER starts output frame n, which holds only in a run without broken frames or core resets.
+  int length_reference [int];
+  int length_extra [int];
+  int frame_tuser_cycle [int];
+  int frame_end_cycle [int];
+  int tuser_count = 0;
+  int length_beats = 0;
+
+  always @(posedge clk) begin
+    if (s_axis_tvalid && s_axis_tready && s_axis_tuser) begin
+      frame_tuser_cycle[tuser_count] = cycle;
+      tuser_count++;
+    end
+    if (m_axis_tvalid && m_axis_tready && length_beats < out_length) begin
+      frame_end_cycle[int'(out_beats[length_beats][43:36])] = cycle;
+      length_beats++;
+    end
+  end
+
+  task automatic check_frame_lengths();
+    int excess [int];
+    if (length_extra.num() == 0) return;
+    if (core_resets != 0) fail("frame lengths are compared in a run with a core reset");
+    if (frame_end_cycle.num() != tuser_count)
+      fail($sformatf("%0d frames started and %0d ended, so frames can't be matched", tuser_count, frame_end_cycle.num()));
+    foreach (length_extra[frame]) begin
+      int reference;
+      int length;
+      int reference_length;
+      reference = length_reference[frame];
+      if (!frame_end_cycle.exists(frame) || !frame_end_cycle.exists(reference))
+        fail($sformatf("frame %0d or its reference frame %0d has no output", frame, reference));
+      length = frame_end_cycle[frame] - frame_tuser_cycle[frame];
+      reference_length = frame_end_cycle[reference] - frame_tuser_cycle[reference];
+      if (length > reference_length + length_extra[frame])
+        fail($sformatf("frame %0d took %0d cycles, %0d more than frame %0d, which is more than the %0d that its grid accesses may cost",
+                       frame, length, length - reference_length, reference, length_extra[frame]));
+      if (excess.exists(length - reference_length)) excess[length - reference_length]++;
+      else excess[length - reference_length] = 1;
+    end
+    foreach (excess[cycles]) $display("bench: %0d frames %0d cycles longer than their reference", excess[cycles], cycles);
+  endtask
 
   // apb master
   typedef enum bit [1:0] {APB_IDLE, APB_SETUP, APB_ACCESS} apb_state_t;

@@ -28,6 +28,7 @@ OP_THROUGHPUT_FLOOR = 0x0D
 OP_READ_ALTERNATIVE = 0x0E
 OP_INPUT_GAP = 0x0F
 OP_READ_AT_RELEASE = 0x10
+OP_FRAME_LENGTH = 0x11
 
 # reset lengths cover 4 clk plus 4 apb_pclk cycles (110 ns)
 CORE_RESET_CYCLES = 18
@@ -46,6 +47,11 @@ IDENTITY_THROUGHPUT = 0.9
 
 # clk cycles from an access without waiting to its answer, with room to spare
 HANDSHAKE_CYCLES = 32
+
+# clk cycles from the start of a frame to its grid read, in the frames that measure its cost
+ACCESS_DELAY_FIRST = 150
+ACCESS_DELAY_LAST = 500
+ACCESS_DELAY_STEP = 7
 
 # cycle estimate only
 APB_ACCESS_CYCLES = 40
@@ -137,6 +143,10 @@ class Case:
     # the input beat sent next after beat index waits at least cycles idle cycles
     def input_gap(self, index, cycles):
         self.command(OP_INPUT_GAP, index, cycles)
+
+    # frame, from its TUSER to its last output beat, at most extra cycles longer than reference
+    def frame_length(self, frame, reference, extra):
+        self.command(OP_FRAME_LENGTH, (reference << 8) | frame, extra)
 
     # resets
 
@@ -510,7 +520,33 @@ def mapload():
     case.wait_output()
     changed = sum(old.data != new.data for old, new in zip(unchanged, case.block.output[before:]))
     assert changed > 100, changed
+    grid_access_cost(case)
     return case
+
+
+def grid_access_cost(case):
+    """One grid read in each frame, at a later cycle each time, against the same frame without."""
+    config = ldc.Config.make(16, 24, 16, 0, 15, 4)
+    case.configure(config)
+    case.load_map(flat_map(), config.grid_points())
+    beats = make_frame(case, config)
+
+    # A 16-column stripe with a one-column grid cell at its end reads the grid in 6 of every
+    # 22 cycles, so the coordinate generator paces the output.
+    points = [(plane, ldc.GRID_COLUMNS * j + i) for plane in range(ldc.PLANES) for i, j in config.grid_points()]
+    delays = [None, None] + list(range(ACCESS_DELAY_FIRST, ACCESS_DELAY_LAST, ACCESS_DELAY_STEP))
+    reference = case.block.output_frames + 1
+    for number, delay in enumerate(delays):
+        frame = case.block.output_frames
+        before = case.block.grid_accesses
+        case.send(beats, blocking=False)
+        if delay is not None:
+            case.wait(delay)
+            plane, index = points[number % len(points)]
+            case.read(ldc.grid_address(plane, index, upper=bool(number % 2)))
+        case.wait_output()
+        if frame != reference:
+            case.frame_length(frame, reference, ldc.grid_access_delay(case.block.grid_accesses - before))
 
 
 def interrupted_frame(case):
