@@ -98,6 +98,9 @@ export LDC_ECO_HOLD_MARGIN = 0.05
 export LDC_ECO_SO_SETUP_MARGIN = 0.1
 # hold slack that it keeps at ends that would miss it, at every corner
 export LDC_ECO_SO_HOLD_MARGIN = 0.03
+# slew at register clock pins, slow corner, that the ECO keeps under: sign-off's
+# limit is 0.15 ns at the typical corner, which reads about 1.66 times faster
+export LDC_ECO_CLOCK_SLEW = 0.2
 
 # sign-off reads the far end of a 2 mm tree net 30% slower than the ECO's timer
 # (2.57 ns against 1.98), so that ECO repairs slew with a wider margin
