@@ -21,6 +21,44 @@ proc eco_read_parasitics {} {
   }
 }
 
+# The port-register pull of the tree stage hangs a register on an upper net of
+# the tree, whose driver can sit far from it: in run signoff-11 a buf_2 drove a
+# register 420 um away at 161 ps of slew, over the limit of 150 ps at the
+# typical corner (0.268 ns at the slow corner here). The driver of each clock pin
+# over the margin at the slow corner is sized up until the pin is under it.
+# Clock nets are not in eco_state, so those of a resized driver are listed for
+# routing again.
+set ::eco_clock_nets {}
+
+proc eco_clock_slew {margin out} {
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $margin } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set before [get_property $cell ref_name]
+    foreach size {4 8 16} {
+      if { [get_property $pin slew_max] <= $margin } {
+        break
+      }
+      if { [regexp {^sg13g2_buf_([0-9]+)$} [get_property $cell ref_name] -> current] && $current < $size } {
+        replace_cell $cell sg13g2_buf_$size
+      }
+    }
+    foreach driver_pin [get_pins -of_objects $cell] {
+      set driver_net [get_nets -quiet -of_objects $driver_pin]
+      if { $driver_net ne "" } {
+        lappend ::eco_clock_nets [get_full_name $driver_net]
+      }
+    }
+    puts $out [format "clock pin %s: slew %.3f ns, driver %s %s to %s, now %.3f ns" [get_full_name $pin] $slew \
+      [get_full_name $cell] $before [get_property $cell ref_name] [get_property $pin slew_max]]
+  }
+}
+
 proc eco_report {stage out} {
   puts $out "== $stage"
   puts $out "worst setup slack [format %.3f [worst_slack -max]]"
@@ -70,6 +108,7 @@ eco_report "before the repair" $report
 global_route -start_incremental
 remove_fillers
 lassign [eco_state] insts_before nets_before
+eco_clock_slew $::env(LDC_ECO_CLOCK_SLEW) $report
 
 # Area keeps its default price, since the final cells count against the
 # utilization target: priced at 30, the first round of run signoff-09 spent
@@ -139,6 +178,9 @@ foreach name $moved {
       dict set dirty [$net getName] 1
     }
   }
+}
+foreach name [lsort -unique $::eco_clock_nets] {
+  dict set dirty $name 1
 }
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
