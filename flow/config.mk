@@ -18,12 +18,15 @@ export CORNERS = slow fast
 
 # floorplan
 # The die follows the synthesized cell area, grown by the tree, scan and repair,
-# at the target utilization of the free core. LDC_SYNTH_AREA_UM2 overrides the
-# netlist's own area, and LDC_REVISION = 2 cuts the south strip. The growth is
-# that of the final cells in runs signoff-08 (1.291) and rev2-signoff-01
-# (1.302), taps, trees, scan, repair and ECO included, rounded up.
+# at the target utilization of the free core, and LDC_REVISION = 2 cuts the
+# south strip. The growth is that of the final cells in runs signoff-08 (1.291)
+# and rev2-signoff-01 (1.302), taps, trees, scan, repair and ECO included,
+# rounded up. The outline is frozen at the synthesized area of the RTL freeze
+# (run signoff-10), 3173.76 x 1984.50 um: the read data register of the APB
+# bridge, added after, grew the netlist by 0.4% and the die of run signoff-11
+# to 3178.56 x 1988.28 um, over the die area that the specification allows.
 export CORE_MARGIN = 30
-export LDC_SYNTH_AREA_UM2 ?=
+export LDC_SYNTH_AREA_UM2 ?= 1730730.8
 export LDC_AREA_GROWTH = 1.31
 export LDC_UTILIZATION = 0.58
 export LDC_DIE_ASPECT = 1.6
