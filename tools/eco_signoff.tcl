@@ -24,13 +24,16 @@ proc eco_read_parasitics {} {
 # The port-register pull of the tree stage hangs a register on an upper net of
 # the tree, whose driver can sit far from it: in run signoff-11 a buf_2 drove a
 # register 420 um away at 161 ps of slew, over the limit of 150 ps at the
-# typical corner (0.268 ns at the slow corner here). The driver of each clock pin
-# over the margin at the slow corner is sized up until the pin is under it.
-# Clock nets are not in eco_state, so those of a resized driver are listed for
+# typical corner (0.268 ns at the slow corner here), and in run signoff-12 clock
+# gates drove registers 600 um away. The driver of each clock pin over the
+# margin at the slow corner is sized up while it is a buffer or an inverter,
+# and a pin still over it gets a buffer of its own beside the driver. Clock
+# nets are not in eco_state, so those of a changed driver are listed for
 # routing again.
 set ::eco_clock_nets {}
 
 proc eco_clock_slew {margin out} {
+  set block [ord::get_db_block]
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if { $slew eq "" || $slew <= $margin } {
@@ -44,18 +47,30 @@ proc eco_clock_slew {margin out} {
       if { [get_property $pin slew_max] <= $margin } {
         break
       }
-      if { [regexp {^sg13g2_buf_([0-9]+)$} [get_property $cell ref_name] -> current] && $current < $size } {
-        replace_cell $cell sg13g2_buf_$size
+      if { [regexp {^sg13g2_(buf|inv)_([0-9]+)$} [get_property $cell ref_name] -> kind current] && $current < $size } {
+        replace_cell $cell sg13g2_${kind}_$size
       }
     }
-    foreach driver_pin [get_pins -of_objects $cell] {
-      set driver_net [get_nets -quiet -of_objects $driver_pin]
-      if { $driver_net ne "" } {
-        lappend ::eco_clock_nets [get_full_name $driver_net]
+    set action "[get_full_name $cell] $before to [get_property $cell ref_name]"
+    if { [get_property $pin slew_max] > $margin } {
+      set origin [[$block findInst [get_full_name $cell]] getLocation]
+      set units [$block getDbUnitsPerMicron]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name eco_clock_buffer \
+        -net_name eco_clock_net -location [list [expr { [lindex $origin 0] / double($units) }] \
+        [expr { [lindex $origin 1] / double($units) }]]]
+      set action "buffer [get_full_name $buffer] after [get_full_name $cell]"
+      lappend ::eco_clock_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+    if { $action ne "[get_full_name $cell] $before to $before" } {
+      foreach driver_pin [get_pins -of_objects $cell] {
+        set driver_net [get_nets -quiet -of_objects $driver_pin]
+        if { $driver_net ne "" } {
+          lappend ::eco_clock_nets [get_full_name $driver_net]
+        }
       }
     }
-    puts $out [format "clock pin %s: slew %.3f ns, driver %s %s to %s, now %.3f ns" [get_full_name $pin] $slew \
-      [get_full_name $cell] $before [get_property $cell ref_name] [get_property $pin slew_max]]
+    puts $out [format "clock pin %s: slew %.3f ns, %s, now %.3f ns" [get_full_name $pin] $slew $action \
+      [get_property $pin slew_max]]
   }
 }
 
