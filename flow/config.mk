@@ -79,6 +79,8 @@ export LDC_SRAM_CLOCK_LEAD = 0.8
 # run signoff-10's layout, sign-off's extraction put some up to 0.27 ns later
 # against the mean than the estimate at this stage, and the limit is 0.5 ns.
 export LDC_PORT_CLOCK_WINDOW = 0.15
+# distance in um from a pulled register to the driver of its new net
+export LDC_PORT_CLOCK_REACH = 100
 export HOLD_SLACK_MARGIN = 0.1
 # sign-off extracts at 12% over the flow's nominal wires, so repairs keep a margin on slew and load
 export SLEW_MARGIN = 20

@@ -73,7 +73,19 @@ proc port_clock_registers {} {
   return [dict keys $found]
 }
 
+# A tap far from the register lengthens an upper net of the tree, which slows
+# every sink below it: in run signoff-12 registers hung on clock gates' outputs
+# 600 um away made those gates' other registers 1 ns late and their clock pins
+# 0.42 ns slow. A tap's driver must lie within reach of the register.
+proc port_clock_distance {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($units) }]
+}
+
 proc port_clock_pull {window report} {
+  set reach $::env(LDC_PORT_CLOCK_REACH)
   set block [ord::get_db_block]
   set mean [sram_clock_register_latency]
   set out [open $report w]
@@ -112,13 +124,14 @@ proc port_clock_pull {window report} {
       set net [[[$driver getInst] findITerm A] getNet]
       set upper [sram_clock_driver $net]
       if { $upper != "NULL" && $inverters % 2 == 0 && [llength [$net getITerms]] <= 8
-           && [sram_clock_arrival $upper] <= $mean } {
+           && [sram_clock_arrival $upper] <= $mean
+           && [port_clock_distance $inst [$upper getInst]] <= $reach } {
         set tap $net
         break
       }
     }
     if { $tap == "NULL" } {
-      puts $out [format "%s %.3f ns: no earlier net on its path" $name $arrival]
+      puts $out [format "%s %.3f ns: no earlier net within reach on its path" $name $arrival]
       continue
     }
     $clock_pin disconnect
