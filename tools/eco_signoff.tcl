@@ -146,6 +146,14 @@ if { [llength $tree_buffers] > 0 } {
 eco_report "after slew and load repair" $report
 
 repair_timing -setup -setup_margin $::env(LDC_ECO_SO_SETUP_MARGIN) -skip_cell_moves -verbose
+# An end that still misses is repaired again with area priced lower, as the
+# repair's own message proposes: at the default price the second revision's
+# layout built beside run signoff-12 kept -0.047 ns through two rounds, every
+# further step taken back as dearer than its gain.
+if { [worst_slack -max] < 0 } {
+  set_opt_config -area_per_period 10
+  repair_timing -setup -setup_margin 0 -skip_cell_moves -verbose
+}
 # Hold keeps a margin: with none, the routed layout of run signoff-10 read
 # +0.005 ns at the fast corner after the last round.
 if { [worst_slack -min] < $::env(LDC_ECO_SO_HOLD_MARGIN) } {
