@@ -2,12 +2,13 @@ COLYTON-LDC design review
 =========================
 
 The plan of COLYTON-LDC was reviewed twice against its requirements before
-design work, by working concrete cases through it. Finding 16 was added after
-RTL freeze. Every finding of the first two tables changed the plan or the
-specification. The last column names the bench run, model or layout run that
-shows the fix. A run named there that does not exist yet says
-so. For the high findings of function it also names the fault that sign-off's
-faults check plants in a copy of the RTL, which that bench run must fail.
+design work, by working concrete cases through it. Every finding of the first
+two tables changed the plan or the specification. Finding 16 was added after
+RTL freeze, the third table holds the review of its change, and the last table
+what the sign-off runs showed. The last column names the bench run, model or
+layout run that shows the fix. For the high findings of function it also names
+the fault that sign-off's faults check plants in a copy of the RTL, which that
+bench run must fail.
 
 Plan review
 -----------
@@ -326,3 +327,108 @@ below are those of the specification.
        PREADY rises with the read data register, one cycle after the
        synchronized acknowledge, for reads and writes.
      - every bench run's accesses
+
+Findings from the sign-off runs
+-------------------------------
+
+These were found by reading the results of the whole sign-off runs up to
+signoff-10 and rev2-signoff-03, after RTL freeze. Finding 16 is the one among
+them that changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - Registers of two-index arrays kept both indices in the netlist
+       (``horizontal_product[1][2][14]``) and the coordinate unit's record
+       queue kept its generate names, while sign-off's rtl check reads the RTL
+       with one index over each array (``horizontal_product[212]``,
+       ``fifo_entry[2100]``). The check left 7,336 register bits and all that
+       they feed to random runs, and three entries declared registers as
+       retimed that synthesis had only named differently.
+     - medium
+     - Synthesis names every register as the check reads the RTL. No
+       register is declared retimed, since the register record shows none
+       moved or recoded.
+     - sign-off's rtl check on the synthesized netlist: every register
+       paired, 13,881 of 16,035 next states proved (the rest, the multipliers'
+       products, on random runs), 19 minutes against 74; the rtl check of
+       runs signoff-11 and signoff-12 (13,912 and 13,922 of 16,068 proved, 32
+       and 29 minutes)
+   * - 28
+     - Mutant 33 (each grid register access issued twice) survived, because
+       the specification did not fix what a grid access costs the stream, so
+       no test could hold the block to a cycle count.
+     - medium
+     - A grid register access takes its plane's grid SRAM port for one cycle
+       and delays the stream by at most one cycle (Pipeline). The reference
+       model counts it.
+     - bench run ``mapload``, whose last 50 frames each carry one grid read at
+       a sliding start; it fails with mutant 33, and sign-off's mutants check
+       catches 23 of 30
+   * - 29
+     - The second revision had no frozen table, so nothing of sign-off held
+       its ports and pin order to the base outline's final layout.
+     - medium
+     - The second revision's configuration freezes ports and pin order
+       against the base's final DEF. Logic is left to the equivalence check,
+       since each layout stitches its scan chains by location. The own check
+       own-pins holds the coordinates.
+     - the frozen check on the layouts of runs signoff-10 and
+       rev2-signoff-03 (2 of 2 items); no whole run of the second revision
+       with it exists yet
+   * - 30
+     - The table named a bench run for each functional finding, but no run
+       showed that the named run catches the fault.
+     - medium
+     - Each high finding of function has a planted fault that sign-off's
+       faults check applies to a copy of the project (findings 2, 4, 5 and
+       11). Two named runs did not catch their fault, and finding 11's fault
+       was caught by no run until a case was added to ``counterexamples``.
+     - sign-off's faults check, 4 of 4 caught, in the test command and the
+       whole runs
+   * - 31
+     - Hold at the fast corner read +0.005 ns and the port-register window
+       0.476 ns of 0.5 in run signoff-10. The ECO repaired hold only where an
+       end missed. The window was set by the end of scan chain 9, which
+       sign-off counts as a port register in the functional mode, while the
+       flow's clock pull took the pixel ports alone, and the tree stage's
+       estimate read some registers 0.27 ns earlier than sign-off's
+       extraction.
+     - medium
+     - The ECO keeps 0.03 ns of hold at every end under it. The clock pull
+       takes the ends of the core clock's chains too, at a window of 0.15 ns.
+       A register that the pull hangs on an upper net of the tree can sit far
+       from that net's driver: 161 ps of clock slew against 150 in run
+       signoff-11, and in run signoff-12 registers hung on clock gates' outputs
+       600 um away made those gates' other registers 1 ns late. The pull now
+       takes a tap only within 100 um of the register, and the ECO sizes up or
+       buffers the driver of every clock pin over 0.2 ns at the slow corner.
+     - hold +0.055 ns and window 0.258 ns in run signoff-11; run signoff-12
+       failed the window (0.984 ns) and clock slew, and the reach and the ECO's
+       clock step have no whole run yet
+   * - 32
+     - About 120 nets over 800 um were routed at more than twice their half
+       perimeter in route-03 and were not counted again.
+     - low
+     - ``make detours`` counts them on the final layout. The layouts of
+       signoff-10 and rev2-signoff-03 had 11 of 1,361 and 16 of 1,382, so the
+       cause that route-03 found (slice channels short of horizontal tracks)
+       no longer stands.
+     - ``make detours`` on the final layouts of runs signoff-11 (9 of 1,334,
+       and 8 of 1,241 in the second revision's layout built beside it) and
+       signoff-12 (9 of 1,273)
+   * - 33
+     - ``make signoff`` ran the three ECO rounds again on a built tree, so a
+       second call cost 45 minutes before the sign-off.
+     - low
+     - Synthesis, the ECO rounds and the views keep a record of their inputs'
+       content and run only when it changes.
+     - runs signoff-11 and signoff-12, whose ``make signoff`` found synthesis
+       and the ECO rounds unchanged and went to the sign-off

@@ -164,14 +164,14 @@ revision, and the feed points follow the cut die.
 Left to the chip
 ----------------
 
-The block was signed off without metal fill and without the kit's density
-rules and extra rules, which took too long at this die size. The chip must
-add fill over the block and meet the density rules across it, and run the
-full rule decks on the assembled GDS. Run signoff-10, from which the base
-views here were built, still has 778 DRC violations of rule NW.b1 at the back
-edge of one SRAM row. The floorplan was changed after that run to clear them,
-so the base views must be built again from a layout with that floorplan
-before they are handed off.
+Sign-off runs without metal fill and without the kit's density rules and
+extra rules, which took too long at this die size. The chip must add fill
+over the block and meet the density rules across it, and run the full rule
+decks on the assembled GDS. The figures of this document come from runs
+signoff-10 and rev2-signoff-03. Neither revision is signed off yet: the base
+layout of run signoff-12 is DRC clean but fails the clock check at its output
+stage, so views for hand-off must be built again from the layouts of the
+whole runs that pass.
 
 SRAM models
 -----------

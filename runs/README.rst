@@ -37,6 +37,8 @@ signoff-10       519cc75   sign-off   +0.115      +0.115      0          +0.005 
 rev2-signoff-03  519cc75   sign-off   +0.105      +0.105      0          +0.039    n/a       0    2.251
 tr_rows          f0b773f   routed     +0.209      +0.209      0          +0.100    n/a       0    n/a
 signoff-11       51e5970   sign-off   +0.109      +0.109      0          +0.055    n/a       0    2.258
+signoff-12       6474bb3   sign-off   +0.104      +0.104      0          +0.032    n/a       0    2.259
+tr_reach         ceb5f8b   tree       n/a         n/a         n/a        n/a       n/a       n/a  n/a
 ===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
@@ -61,7 +63,10 @@ Trial tr_rows is the base flow with the rows cut back from the macros, with
 its flow's own routed figures; its DRC column is sign-off's DRC check alone,
 before any ECO. Run signoff-11 is the base outline with the fixes of the
 sign-off findings, its layout built at 51e5970 and signed off at 947da56; it
-failed on its die area and one clock pin's slew. Routed slacks are the layout tool's after
+failed on its die area and one clock pin's slew. Run signoff-12 is the same
+netlist on the die of the RTL freeze; it failed on the output stage's clock
+arrival and slew. Trial tr_reach takes the flow with the port pull's reach of
+100 um to the tree stage only (record signoff-12). Routed slacks are the layout tool's after
 its ECO; sign-off reads them worse (run signoff-01). From place-03 on, the
 overflow column gives the gcell edges left short by global routing. The
 overflow of place-01 is the share of the die above routing capacity in a
