@@ -189,10 +189,7 @@ ports                              clock       budget    passes when
                                                          period - U
 ``m_axis_*``                       ``clk``     2.9 ns    output: clock-to-output arc - L +
                                                          budget <= period - U
-``apb_prdata[*]``                  from        10 ns     clock-to-output arc from ``clk`` +
-                                   ``clk``               budget <= 20 ns (the crossing's
-                                                         bound)
-other ``apb_*``                    apb_pclk    10 ns     as ``s_axis_*``
+``apb_*``                          apb_pclk    10 ns     as ``s_axis_*`` or ``m_axis_*``
 ``scan_in[15]``, ``scan_out[15]``  apb_pclk    5 ns      as ``s_axis_*``
 other ``scan_in``, ``scan_out``    ``clk``     1.613 ns  as ``s_axis_*``
 ``rst_n``, ``apb_presetn``         own clock   0         as an input, with no outside delay

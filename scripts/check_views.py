@@ -24,16 +24,12 @@ RULES = [
     (["scan_en", "scan_mode"], "static", None, None),
     (["s_axis_tdata[30]", "s_axis_tdata[31]", "apb_paddr[0]", "apb_paddr[1]", "apb_penable"], "unread", None, None),
     (["m_axis_tdata[30]", "m_axis_tdata[31]"], "constant", None, None),
-    (["apb_prdata[*]"], "crossing", "clk", 10.0),
     (["s_axis_*"], "timed", "clk", 2.6),
     (["m_axis_*"], "timed", "clk", 2.9),
     (["apb_*"], "timed", "apb_pclk", 10.0),
     (["scan_in[15]", "scan_out[15]"], "timed", "apb_pclk", 0.25 * PERIODS["apb_pclk"]),
     (["scan_in[*]", "scan_out[*]"], "timed", "clk", 0.25 * PERIODS["clk"]),
 ]
-
-# the crossing's capture clock, whose period bounds it (set_max_delay)
-CROSSING_CAPTURE = {"apb_prdata[*]": "apb_pclk"}
 
 
 class ViewError(Exception):
@@ -260,13 +256,6 @@ def check_liberty(path, faults, report):
                     raise ViewError(f"no setup arc to {clock}")
                 value = worst(setup, {"rise_constraint", "fall_constraint"}, templates)
                 margin = PERIODS[clock] - SETUP_UNCERTAINTY - (latency[clock] + delay + value)
-            elif direction == "output" and kind == "crossing":
-                launch = late_arcs(pin, "rising_edge", clock)
-                if not launch:
-                    raise ViewError(f"no clock-to-output arc from {clock}")
-                value = worst(launch, {"cell_rise", "cell_fall"}, templates)
-                # bounded by one capture period from the launch edge, clock latency included
-                margin = PERIODS[CROSSING_CAPTURE[pattern]] - (value + delay)
             elif direction == "output":
                 launch = late_arcs(pin, "rising_edge", clock)
                 if not launch:
@@ -416,7 +405,7 @@ def main():
 
     for line in report:
         print(line)
-    for kind in ("timed", "crossing", "reset"):
+    for kind in ("timed", "reset"):
         judged = {name: value for name, value in margins.items() if value[1] == kind}
         if judged:
             name = min(judged, key=lambda key: judged[key][0])
