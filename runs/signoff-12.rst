@@ -35,6 +35,29 @@ violations, coverage 99.0% of lines and 97.7% of branches, mutants 23 of 30
 (bar 26) and 18 of 20 in control logic. ``make detours`` counted 9 of 1,273
 nets over 800 um routed at more than twice their half perimeter.
 
+The own checks that followed in the same ``make signoff`` call:
+
+==================  ======  ==============================================
+check               result  figure
+==================  ======  ==============================================
+own-scan            pass    16 chains of 89 to 1,066 flops, 16,068 in all
+own-reset           pass    0 unknown samples after 105.8 ns of reset
+own-throughput      pass    0.8463 pixels per cycle on the final netlist
+own-full-frame      pass    0.9731 over 1920 x 1200 (RTL)
+own-utilization     pass    57.7% of the free core of 3.913 mm2
+own-mutants         pass    6 of 6 survivors change no output
+own-views           fail    see below
+==================  ======  ==============================================
+
+own-views failed twice over. It read the 32 bits of ``apb_prdata`` as
+launched by ``clk``, as they were before the read data register, and could not
+judge them: the check was corrected after the run (commit 3f7a987). On the
+same views it then judges every port and still fails four inputs, by up to
+0.343 ns (``m_axis_tready``), because the abstract's ``clk`` latency of
+3.958 ns, which the check takes for the launch of the outside delays, includes
+the output stage's late branches; sign-off's own port timing, which counts
+from the registers' mean arrival (3.106 ns), meets every budget.
+
 ============  ===============  ===================  ==============
 ECO round     before, ns       after, old wires     cells changed
 ============  ===============  ===================  ==============
