@@ -92,11 +92,10 @@ early SRAM branches, routing with no router violation, antennas, DRC with the
 rows cut back from the macros, LVS, IR drop, the ECO on sign-off's own
 extraction with a hold margin, the crossings check with the APB read data as a
 qualified crossing, the second revision's frozen ports and pin order, the
-hand-off views (`make views`) with their own check, and the project's own
-checks (scan shift through every chain, four-state reset, throughput on the
-final netlist, a full frame on the RTL, utilization, kept pins, proofs of the
-mutants that sign-off's proof leaves undecided, and the views; see the own
-checks in doc/).
+hand-off views (`make views`), and the project's own checks (scan shift
+through every chain, four-state reset, throughput on the final netlist, a full
+frame on the RTL, utilization, kept pins, and proofs of the mutants that
+sign-off's proof leaves undecided; see the own checks in doc/).
 
 Open:
 
@@ -112,6 +111,11 @@ Open:
   `make own-mutants` where the check's own proof stays undecided under a fixed
   CPU limit that its patience does not raise, hence a 'tool:' row. Survivors
   18, 31 and 91 change only SRAM pins, which the bench may not reach;
+- the own check of the views (own-views) fails on the views of run
+  signoff-12: four inputs by up to 0.343 ns, since the check launches the
+  outside delays at the abstract's clock latency (3.958 ns there), which the
+  output stage's late branches set, where sign-off counts from the registers'
+  mean arrival (3.106 ns);
 - CI (`.ci/run`) runs four sign-off extractions of about 13 minutes each, so
   it takes about an hour against about 30 minutes asked;
 - the layout flow's own stages follow file dates, not content, so a change to
