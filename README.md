@@ -14,9 +14,9 @@ Neither revision is signed off. The base outline's latest whole run,
 signoff-12 (commit 6474bb3), passes 28 of sign-off's checks, DRC, LVS, IR drop,
 setup, hold and the die-area goal among them, and fails the clock check: the
 output stage's registers arrive up to 0.98 ns after the registers' mean (limit
-0.5 ns) and 20 of their clock pins exceed the slew limit. The cause is found
-and fixed in the flow and the ECO (record signoff-12), but no whole run with
-those fixes exists yet. The second revision's latest whole run is
+0.5 ns) and 20 of their clock pins exceed the slew limit. The cause is
+found (record signoff-12) and changes to the flow and the ECO that address it
+are committed, but no whole run with them exists yet. The second revision's latest whole run is
 rev2-signoff-03 (SIGNOFF OPEN, only the mutants open), on a layout from before
 the fixes of runs signoff-11 and signoff-12; its new layout, built beside
 signoff-12, kept a setup miss of -0.047 ns through its ECO and was not signed
