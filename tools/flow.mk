@@ -229,6 +229,28 @@ pnr-abstract:
 	done
 	test -s $(PNR_ABSTRACT_RESULTS)/colyton_ldc.lef
 
+# The clock latency that the port budgets count from, at each corner: the
+# arrival at the reference pins of sign-off's SDC (PNR_REFERENCE_SDC, with
+# CORNER in its name), with sign-off's parasitics, written to
+# colyton_ldc_CORNER.latency in the abstract's results. Runs after pnr-abstract.
+PNR_REFERENCE_SDC ?=
+.PHONY: pnr-clock-reference
+pnr-clock-reference:
+	for corner in $(PNR_ABSTRACT_CORNERS); do \
+	  spef=$$(ls $(PNR_ABSTRACT_RC)/$${corner}_*.spef 2> /dev/null); \
+	  [ $$(echo $$spef | wc -w) = 1 ] || { echo "no single sign-off SPEF of corner $$corner in $(PNR_ABSTRACT_RC)"; exit 1; }; \
+	  sdc=$$(ls $(subst CORNER,$${corner}_*,$(PNR_REFERENCE_SDC)) 2> /dev/null); \
+	  [ $$(echo $$sdc | wc -w) = 1 ] || { echo "no single sign-off SDC of corner $$corner as $(PNR_REFERENCE_SDC)"; exit 1; }; \
+	  ln -sfn $$spef $(PNR_ABSTRACT_RESULTS)/7_abstract.spef; \
+	  cp $$sdc $(PNR_ABSTRACT_RESULTS)/7_reference.sdc; \
+	  $(PNR_ABSTRACT_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/tools/clock_reference.tcl RUN_LOG_NAME_STEM=7_reference_$$corner \
+	    CORNERS=$$corner LDC_REFERENCE_SDC=7_reference.sdc \
+	    LDC_REFERENCE_OUT=$(PNR_ABSTRACT_RESULTS)/colyton_ldc_$$corner.latency \
+	    > $(PNR_ABSTRACT_WORK)/reference_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PNR_ABSTRACT_WORK)/reference_$$corner.log; exit 1; }; \
+	  test -s $(PNR_ABSTRACT_RESULTS)/colyton_ldc_$$corner.latency || exit 1; \
+	done
+
 # the abstract's settings and tool, for the record of the views' inputs
 PNR_ABSTRACT_SETTINGS = echo "abstract corners=$(PNR_ABSTRACT_CORNERS) threads=$(PNR_ABSTRACT_THREADS)" \
   && echo "layout tool $$($(PNR_EXE) -version 2>&1 | head -n 1)"
