@@ -65,7 +65,7 @@ VIEWS_MODES = func shift
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(SIGNOFF_DIR)/timing/$(mode)/$(corner)/effective.sdc))
 VIEWS_INPUTS = $(addprefix $(PNR_ECO_RESULTS)/6_final.,odb sdc gds v def) \
   $(foreach corner,$(VIEWS_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef) $(VIEWS_SDC) \
-  $(PNR_PLATFORM) $(FLOW_HOME)/scripts
+  $(PNR_PLATFORM) $(FLOW_HOME)/scripts tools/flow.mk tools/clock_reference.tcl
 VIEWS_DIGEST = { python3 scripts/input_digest.py --root $(CURDIR) $(VIEWS_INPUTS) \
   && echo "settings corners=$(VIEWS_CORNERS) modes=$(VIEWS_MODES)" && $(PNR_ABSTRACT_SETTINGS); }
 VIEWS_STAMP = $(VIEWS_DIR)/inputs.txt
@@ -80,12 +80,17 @@ views:
 
 views-build:
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/spef $(VIEWS_DIR)/sdc $(VIEWS_DIR)/logs
+	mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/spef $(VIEWS_DIR)/sdc $(VIEWS_DIR)/logs $(VIEWS_DIR)/latency
 	$(VIEWS_DIGEST) > $(VIEWS_DIR)/inputs.pending
 	$(MAKE) --no-print-directory pnr-abstract PNR_ABSTRACT_WORK=$(CURDIR)/$(VIEWS_DIR)/work \
 	  PNR_ABSTRACT_RC=$(CURDIR)/$(SIGNOFF_DIR)/parasitics
+	$(MAKE) --no-print-directory pnr-clock-reference PNR_ABSTRACT_WORK=$(CURDIR)/$(VIEWS_DIR)/work \
+	  PNR_ABSTRACT_RC=$(CURDIR)/$(SIGNOFF_DIR)/parasitics \
+	  PNR_REFERENCE_SDC=$(CURDIR)/$(SIGNOFF_DIR)/timing/func/CORNER/effective.sdc
 	for corner in $(VIEWS_CORNERS); do \
 	  cp $(VIEWS_DIR)/work/results/ihp-sg13g2/colyton_ldc/abstract/colyton_ldc_$${corner%%_*}.lib $(VIEWS_DIR)/lib/colyton_ldc_$$corner.lib || exit 1; \
+	  cp $(VIEWS_DIR)/work/results/ihp-sg13g2/colyton_ldc/abstract/colyton_ldc_$${corner%%_*}.latency $(VIEWS_DIR)/latency/colyton_ldc_$$corner.txt || exit 1; \
+	  cp $(VIEWS_DIR)/work/reference_$${corner%%_*}.log $(VIEWS_DIR)/logs/ || exit 1; \
 	  cp $(VIEWS_DIR)/work/abstract_$${corner%%_*}.log $(VIEWS_DIR)/logs/ || exit 1; \
 	  cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(VIEWS_DIR)/spef/colyton_ldc_$$corner.spef || exit 1; \
 	  for mode in $(VIEWS_MODES); do \

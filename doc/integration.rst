@@ -31,6 +31,8 @@ file                                     view                      corner      m
                                          extraction                the three
 ``sdc/colyton_ldc_MODE_CORNER.sdc``      constraints as sign-off   each of     ``func``,
                                          read them                 the three   ``shift``
+``latency/colyton_ldc_CORNER.txt``       clock latency that the    each of     ``func``
+                                         port budgets count from   the three
 =======================================  ========================  ==========  ================
 
 The slow corner is 1.08 V and 125 C with maximum RC, the typical corner 1.20 V
@@ -40,7 +42,16 @@ without the ports' driving cells, and with that corner's SPEF. The SDC files
 are written by the sign-off timer for each mode and corner. Their port delays
 refer to a register clock pin inside the block that arrives at the mean
 (``-reference_pin``), so they serve flat timing of the chip with the netlist
-and SPEF. With the Liberty abstract the budgets below apply instead.
+and SPEF. The sign-off timer writes them with capacitance in fF and time in ns
+and without a unit line, while the kit's libraries count capacitance in pF: a
+timer that takes its units from the libraries must read them after setting
+the capacitance unit of its commands to fF (OpenSTA: ``set_cmd_units
+-capacitance fF``), or each 20 fF port load becomes 20 pF. With the Liberty
+abstract the budgets below apply instead. Each latency file gives, for each
+clock, the register clock pin that sign-off's functional SDC of that corner
+refers the port delays to, and that pin's arrival from the clock pin with
+sign-off's parasitics, derates and port driving cells; ``make views`` times it
+in a session of its own for each corner.
 ``own-views`` (own checks, "Hand-off views") holds the slow abstract to these
 budgets and the LEF pins to the final DEF.
 

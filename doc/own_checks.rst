@@ -179,8 +179,11 @@ first matches its name. Tables are read at an ideal edge on the clock and data
 pins, since the abstract is written without the ports' driving cells, and at
 the interface load of 20 fF on outputs. The late arcs are used (the abstract
 writes the early ones in groups with an ``sdf_cond``). The latency ``L`` is
-the abstract's ``max_clock_tree_path`` of the port's clock, and ``U`` is the
-setup uncertainty of 0.19 ns.
+the one that the budgets count from: the arrival, at the slow corner, at the
+register clock pin that sign-off's functional SDC refers the port's clock's
+outside delays to (the views' latency file, "Hand-off views" in the
+integration notes). ``U`` is the setup uncertainty of 0.19 ns. The abstract's
+``max_clock_tree_path`` is printed beside it.
 
 =================================  ==========  ========  ====================================
 ports                              clock       budget    passes when
@@ -203,20 +206,17 @@ LEF's signal pins in name and direction. Each LEF pin, the supply pins
 included, must have the direction and the exact set of layer shapes of the
 same pin in the DEF's PINS section, placed and oriented, in database units.
 
-==============  ===================================================================
-revision        result (runs signoff-10 and rev2-signoff-03)
-==============  ===================================================================
-base            ``L`` 3.527 ns (``clk``) and 0.522 ns (``apb_pclk``); 182 ports
-                judged, least margin 0.199 ns at ``s_axis_tlast``, 1.013 ns on the
-                outputs; 195 LEF pins equal to the DEF
-second          ``L`` 3.601 ns and 0.506 ns; least margin 0.254 ns at
-                ``m_axis_tready``; 195 LEF pins equal to the DEF
-==============  ===================================================================
-
-Sign-off's mean clock arrival at the registers is 3.108 ns in run signoff-10,
-0.42 ns before the abstract's latency. Inputs are therefore judged slightly
-pessimistically and outputs optimistically by that amount, which the least
-output margin covers.
+Until run signoff-12 the check took ``L`` from the abstract's
+``max_clock_tree_path``, the latest register rather than the mean, and failed
+four inputs of run signoff-12's views by up to 0.343 ns that sign-off passes.
+On those views, with the latency files made afterwards from the same final
+database, SPEF and SDC, ``L`` is 3.260 ns for ``clk`` (reference pin
+``u_filter_r.g_table.vertical_product[65]``; the abstract's longest path is
+3.958 ns) and 0.700 ns for ``apb_pclk``, and the check passes: 182 ports
+judged, least margin 0.354 ns at ``m_axis_tready``, 195 LEF pins equal to the
+DEF. The reference pin's arrival includes sign-off's derates and the clock
+port's driving cell, which the abstract's arcs leave out, so the margins are
+not sign-off's slacks and differ from them by that share.
 
 On edited copies of the base views the check failed as listed below.
 
@@ -228,6 +228,10 @@ late arc of ``m_axis_tdata[25]`` 1.2 ns slower  0.152 ns over its budget
 a line that is not Liberty                      unparsed statement, with its line
 ``m_axis_tuser`` renamed in the Liberty         each name only in one of the views
 typical-corner SPEF removed                     missing view
+slow latency file: ``clk`` 1 ns later           four inputs over their budget, by up
+                                                to 0.450 ns (``s_axis_tlast``)
+latency file with a line that is not a latency  unparsed line, with its line
+typical-corner latency file removed             missing view
 ==============================================  =====================================
 
 Utilization

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Check the hand-off views against the port budgets and the final layout.
 
-The slow-corner Liberty abstract must fit every port's budget of the interface
-at the clock latency that the abstract itself gives, and every pin of the LEF
-abstract must have the name, direction, layers and shapes of the final DEF.
+The slow-corner Liberty abstract must fit every port's budget of the interface,
+with the outside logic clocked at the latency that the budgets count from (the
+registers' mean arrival, as the views' latency file gives it at the reference
+pin of sign-off's SDC), and every pin of the LEF abstract must have the name,
+direction, layers and shapes of the final DEF.
 """
 import argparse
 import bisect
@@ -217,22 +219,38 @@ def rule_for(name):
     return None, None, None, None
 
 
-def check_liberty(path, faults, report):
+def read_latency(path):
+    latency = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            raise ViewError(f"{path}:{number}: unparsed line: {line[:60]}")
+        try:
+            latency[fields[0]] = float(fields[2])
+        except ValueError:
+            raise ViewError(f"{path}:{number}: no latency in: {line[:60]}")
+    for clock in PERIODS:
+        if clock not in latency:
+            raise ViewError(f"{path}: no latency of {clock}")
+    return latency
+
+
+def check_liberty(path, reference, faults, report):
     library = parse_liberty(path)
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
     pins = liberty_pins(library)
     for clock in PERIODS:
         if clock not in pins:
             raise ViewError(f"{path}: no clock pin {clock}")
-    latency = {}
+    latency = reference
     for clock in PERIODS:
         arcs = late_arcs(pins[clock], "max_clock_tree_path", clock) or \
             [timing for timing in pins[clock].find("timing")
              if timing.attributes.get("timing_type", [None])[0] == "max_clock_tree_path"]
         if not arcs:
             raise ViewError(f"{path}: {clock} has no max_clock_tree_path")
-        latency[clock] = worst(arcs, {"cell_rise"}, templates)
-        report.append(f"{clock}: latency {latency[clock]:.3f} ns in the abstract")
+        longest = worst(arcs, {"cell_rise"}, templates)
+        report.append(f"{clock}: budgets count from {latency[clock]:.3f} ns, the abstract's longest clock path is {longest:.3f} ns")
 
     margins = {}
     for name in sorted(pins):
@@ -385,6 +403,7 @@ def main():
     expected = ["colyton_ldc.gds", "colyton_ldc.lef", "colyton_ldc.v"]
     expected += [f"lib/colyton_ldc_{corner}.lib" for corner in corners]
     expected += [f"spef/colyton_ldc_{corner}.spef" for corner in corners]
+    expected += [f"latency/colyton_ldc_{corner}.txt" for corner in corners]
     expected += [f"sdc/colyton_ldc_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in corners]
     faults, report = [], []
     missing = [name for name in expected + [args.def_file]
@@ -397,7 +416,8 @@ def main():
     try:
         for corner in corners[1:]:
             parse_liberty(views / f"lib/colyton_ldc_{corner}.lib")
-        margins, directions = check_liberty(views / "lib/colyton_ldc_slow_1p08V_125C.lib", faults, report)
+        reference = read_latency(views / "latency/colyton_ldc_slow_1p08V_125C.txt")
+        margins, directions = check_liberty(views / "lib/colyton_ldc_slow_1p08V_125C.lib", reference, faults, report)
         pin_count = check_pins(views / "colyton_ldc.lef", args.def_file, directions, faults)
     except (ViewError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"own-views: FAIL, {error}")
