@@ -33,6 +33,10 @@ export LDC_DIE_ASPECT = 1.6
 export LDC_REVISION ?= 1
 export LDC_SOUTH_STRIP = 0.06
 export LDC_EAST_COLUMN = 100
+# height of the output stage's band of the east column, centred on its pins: the
+# east zone's 42,300 um2 of cells at about 56% (run signoff-12 spread them at 24%
+# over the whole column)
+export LDC_EAST_BAND = 840
 export LDC_MACRO_HALO = 10
 export LDC_MOUTH_WIDTH = 20
 export LDC_PIN_REACH = 20

@@ -1,7 +1,8 @@
 # Registers on the pixel ports must clock within 0.5 ns of the registers' mean
 # arrival. The tree builder clusters them with distant sinks, so a late one
 # moves up its own path to the first net of the same polarity that arrives
-# near the mean and has room for one more load.
+# near the mean and has room for one more load. A late register behind a
+# clock gate moves the gate instead, with all of the gate's registers.
 
 proc port_clock_is_register {inst} {
   return [string match sg13g2_*df* [[$inst getMaster] getName]]
@@ -84,6 +85,68 @@ proc port_clock_distance {first second} {
   return [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($units) }]
 }
 
+proc port_clock_is_tree_cell {iterm} {
+  set cell [[[$iterm getInst] getMaster] getName]
+  return [expr { [string match sg13g2_buf* $cell] || [string match sg13g2_inv* $cell] }]
+}
+
+proc port_clock_is_gate {iterm} {
+  return [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]
+}
+
+# The first net up the clock path from a pin, through the tree's own buffers
+# and inverters, with the pin's polarity, room for one more load, a driver of
+# the tree within reach of the pin's cell and an arrival no later than the
+# given time. The net that a clock gate drives is never taken: a register hung
+# there slows the gate's whole branch and leaves the register itself early.
+proc port_clock_tap {clock_pin latest reach} {
+  set inst [$clock_pin getInst]
+  set net [$clock_pin getNet]
+  set inverters 0
+  while { 1 } {
+    set driver [sram_clock_driver $net]
+    if { $driver == "NULL" || ![port_clock_is_tree_cell $driver] } {
+      return [list NULL $driver]
+    }
+    if { [string match sg13g2_inv* [[[$driver getInst] getMaster] getName]] } {
+      incr inverters
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [sram_clock_driver $net]
+    if { $upper != "NULL" && [port_clock_is_tree_cell $upper] && $inverters % 2 == 0
+         && [llength [$net getITerms]] <= 8
+         && [sram_clock_arrival $upper] <= $latest
+         && [port_clock_distance $inst [$upper getInst]] <= $reach } {
+      return [list $net $driver]
+    }
+  }
+}
+
+# registers clocked through the tree below a clock gate's output
+proc port_clock_gate_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [port_clock_is_register [$iterm getInst]] } {
+        lappend found $iterm
+      } elseif { [port_clock_is_tree_cell $iterm] } {
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc port_clock_pull {window report} {
   set reach $::env(LDC_PORT_CLOCK_REACH)
   set block [ord::get_db_block]
@@ -91,6 +154,7 @@ proc port_clock_pull {window report} {
   set out [open $report w]
   puts $out [format "register mean latency %.3f ns, window %.3f ns" $mean $window]
   set moved 0
+  set gates [dict create]
   foreach name [port_clock_registers] {
     set inst [$block findInst $name]
     if { $inst == "NULL" || [$inst findITerm CLK] == "NULL" } {
@@ -104,34 +168,14 @@ proc port_clock_pull {window report} {
     if { $arrival eq "" || $arrival <= $mean + $window } {
       continue
     }
-
-    # walk up the tree, counting inverters since the leaf
-    set net [$clock_pin getNet]
-    set inverters 0
-    set tap NULL
-    while { 1 } {
-      set driver [sram_clock_driver $net]
-      if { $driver == "NULL" } {
-        break
-      }
-      set cell [[$driver getInst] getMaster]
-      if { ![string match sg13g2_buf* [$cell getName]] && ![string match sg13g2_inv* [$cell getName]] } {
-        break
-      }
-      if { [string match sg13g2_inv* [$cell getName]] } {
-        incr inverters
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-      set upper [sram_clock_driver $net]
-      if { $upper != "NULL" && $inverters % 2 == 0 && [llength [$net getITerms]] <= 8
-           && [sram_clock_arrival $upper] <= $mean
-           && [port_clock_distance $inst [$upper getInst]] <= $reach } {
-        set tap $net
-        break
-      }
-    }
+    lassign [port_clock_tap $clock_pin $mean $reach] tap stop
     if { $tap == "NULL" } {
-      puts $out [format "%s %.3f ns: no earlier net within reach on its path" $name $arrival]
+      if { $stop != "NULL" && [port_clock_is_gate $stop] } {
+        dict set gates [[$stop getInst] getName] 1
+        puts $out [format "%s %.3f ns: behind clock gate %s" $name $arrival [[$stop getInst] getName]]
+      } else {
+        puts $out [format "%s %.3f ns: no earlier net within reach on its path" $name $arrival]
+      }
       continue
     }
     $clock_pin disconnect
@@ -141,5 +185,49 @@ proc port_clock_pull {window report} {
       [sram_clock_arrival [sram_clock_driver $tap]]]
   }
   puts $out "$moved registers moved"
+
+  # A clock gate whose port registers come late moves up its own path by the
+  # time that its latest register lies beyond the window, as long as its
+  # earliest register stays within the window before the mean.
+  estimate_parasitics -placement
+  set gates_moved 0
+  foreach name [dict keys $gates] {
+    set gate [$block findInst $name]
+    set latest -1e9
+    set earliest 1e9
+    foreach iterm [port_clock_gate_registers $gate] {
+      set arrival [sram_clock_arrival $iterm]
+      if { $arrival eq "" } {
+        continue
+      }
+      set latest [expr { max($latest, $arrival) }]
+      set earliest [expr { min($earliest, $arrival) }]
+    }
+    set clock_pin [$gate findITerm CLK]
+    set arrival [sram_clock_arrival $clock_pin]
+    set late [expr { $latest - ($mean + $window) }]
+    set room [expr { $earliest - ($mean - $window) }]
+    if { $late <= 0 } {
+      continue
+    }
+    lassign [port_clock_tap $clock_pin [expr { $arrival - $late }] $reach] tap stop
+    if { $tap == "NULL" } {
+      puts $out [format "clock gate %s %.3f ns, registers %.3f to %.3f ns: no earlier net within reach" \
+        $name $arrival $earliest $latest]
+      continue
+    }
+    set gain [expr { $arrival - [sram_clock_arrival [sram_clock_driver $tap]] }]
+    if { $gain > $room } {
+      puts $out [format "clock gate %s %.3f ns, registers %.3f to %.3f ns: tap %s would set the earliest %.3f ns early" \
+        $name $arrival $earliest $latest [$tap getName] [expr { $gain - $room }]]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    incr gates_moved
+    puts $out [format "clock gate %s %.3f ns, registers %.3f to %.3f ns, tap %s %.3f ns" $name $arrival \
+      $earliest $latest [$tap getName] [sram_clock_arrival [sram_clock_driver $tap]]]
+  }
+  puts $out "$gates_moved clock gates moved"
   close $out
 }

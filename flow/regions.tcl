@@ -16,13 +16,47 @@ proc regions_rules {} {
   }
 }
 
+# The output stage holds a band of the east column centred on its pins, as high
+# as LDC_EAST_BAND: spread over the whole column (1,700 um in run signoff-12),
+# each entry of the output FIFO had its 32 registers on a clock branch 1,700 um
+# long, which clocked them up to 0.6 ns after the registers' mean.
+proc regions_east_band {cy0 cy1} {
+  set height [floorplan_setting LDC_EAST_BAND 0]
+  if { $height <= 0 || $height >= $cy1 - $cy0 } {
+    return [list $cy0 $cy1]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sum 0.0
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if { ![string match m_axis_* [$bterm getName]] } {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      set sum [expr { $sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 934 "the output pins have no place yet"
+  }
+  set center [expr { $sum / $count }]
+  set y0 [expr { max($cy0, $center - $height / 2.0) }]
+  set y1 [expr { min($cy1, $y0 + $height) }]
+  set y0 [expr { $y1 - $height }]
+  return [list $y0 $y1]
+}
+
 proc regions_boxes {geometry} {
   lassign [dict get $geometry core] cx0 cy0 cx1 cy1
   lassign [dict get $geometry field] fx0 fx1
   set halo [dict get $geometry halo]
   set boxes [dict create]
   dict set boxes west [list [list $cx0 $cy0 [lindex [dict get $geometry west] 1] $cy1]]
-  dict set boxes east [list [list [lindex [dict get $geometry east] 0] $cy0 $cx1 $cy1]]
+  lassign [regions_east_band $cy0 $cy1] ey0 ey1
+  dict set boxes east [list [list [lindex [dict get $geometry east] 0] $ey0 $cx1 $ey1]]
   lassign [dict get $geometry channels coord] y0 y1
   lassign [dict get $geometry rows grid] grid_y0 grid_y1
   dict set boxes coord [list [list $fx0 $y0 $fx1 $y1] \
