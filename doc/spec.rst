@@ -831,13 +831,24 @@ west        west column                          APB bridge, registers, reset
                                                  writers, cache control, gather
                                                  units, the rest of the
                                                  coordinate generator
-east        east column                          output stage
+east        a band of the east column, 840 um    output stage
+            high (LDC_EAST_BAND), centred on
+            the output pins
 coord       coordinate channel and the grid      the coordinate generator's
             row's free east end                  plane datapaths, grid access
                                                  and cell walk
 r, g, b     the slice's channel                  the slice's tap selection and
                                                  filter
 ==========  ===================================  ================================
+
+The east band holds the output stage's 42,300 um\ :sup:`2` of cells at about
+56%. Over the whole column, as up to run signoff-12, they spread over
+1,700 um at 24%: each entry of the output FIFO, whose 32 registers share one
+clock gate, then had a clock branch 1,700 um long that clocked them up to
+0.6 ns after the registers' mean, beyond what sign-off allows port registers
+once extraction adds its share (port window 0.984 ns in run signoff-12). In the
+tree-stage trial tr_band, with the band and the gate rule of the port pull
+below, no output FIFO register was among the latest port registers.
 
 The registers wired straight to an SRAM pin belong to that SRAM's channel.
 They are placed in the rows just outside its pin edge, within 20 um
@@ -942,12 +953,20 @@ setup margin and 0.1 ns of hold margin.
    tree builder balanced gated branches coarsely: in run signoff-05 a filter's
    launch register was clocked 0.94 ns after its capture register. It moves
    the registers' mean arrival, so it runs before the next step.
-#. Registers reached from the pixel ports through logic alone, whose clock
-   arrives more than 0.25 ns (LDC_PORT_CLOCK_WINDOW) after the registers' mean,
-   move up their own path to the first net of the same polarity that arrives
-   no later than the mean and has at most 8 pins (``flow/port_clock.tcl``).
-   Sign-off limits these registers to 0.5 ns from the mean, and the port
-   budgets of the interface count from the mean.
+#. Registers reached from the pixel ports through logic alone, and the ends
+   of the core clock's scan chains, whose clock arrives more than 0.15 ns
+   (LDC_PORT_CLOCK_WINDOW) after the registers' mean, move up their own path
+   to the first net of the same polarity that arrives no later than the mean,
+   has at most 8 pins and is driven by a tree cell within 100 um
+   (LDC_PORT_CLOCK_REACH) of the register (``flow/port_clock.tcl``). The net
+   that a clock gate drives is never taken: in run signoff-12 registers hung
+   there, up to 600 um from their gate, slowed the gate's whole branch and
+   left 20 clock pins over the slew limit. A late register behind a clock gate
+   moves its gate instead: the gate goes up its own path, by the same rules,
+   by as much as its latest register lies beyond the window, unless that would
+   put its earliest register more than the window before the mean. Sign-off
+   limits these registers to 0.5 ns from the mean, and the port budgets of the
+   interface count from the mean.
 
 ``apb_pclk`` has a tree of its own near the north pins.
 

@@ -39,6 +39,8 @@ tr_rows          f0b773f   routed     +0.209      +0.209      0          +0.100 
 signoff-11       51e5970   sign-off   +0.109      +0.109      0          +0.055    n/a       0    2.258
 signoff-12       6474bb3   sign-off   +0.104      +0.104      0          +0.032    n/a       0    2.259
 tr_reach         ceb5f8b   tree       n/a         n/a         n/a        n/a       n/a       n/a  n/a
+tr_gate          b44b72e   tree       -0.10       -0.10       not read   not read  n/a       n/a  n/a
+tr_band          b44b72e   tree       +0.37       +0.37       not read   not read  n/a       n/a  n/a
 ===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
@@ -66,7 +68,12 @@ sign-off findings, its layout built at 51e5970 and signed off at 947da56; it
 failed on its die area and one clock pin's slew. Run signoff-12 is the same
 netlist on the die of the RTL freeze; it failed on the output stage's clock
 arrival and slew. Trial tr_reach takes the flow with the port pull's reach of
-100 um to the tree stage only (record signoff-12). Routed slacks are the layout tool's after
+100 um to the tree stage only (record signoff-12). Trials tr_gate and tr_band
+take the flow with the port pull's gate rule to the tree stage, on the placed
+design of commit f0ad099, the output stage over the whole east column (tr_gate), and
+with the output stage in its east band from global placement on (tr_band);
+their slacks are the layout tool's after the post-tree repair (record
+signoff-13). Routed slacks are the layout tool's after
 its ECO; sign-off reads them worse (run signoff-01). From place-03 on, the
 overflow column gives the gcell edges left short by global routing. The
 overflow of place-01 is the share of the die above routing capacity in a
