@@ -110,6 +110,10 @@ export LDC_ECO_SO_HOLD_MARGIN = 0.03
 # slew at register clock pins, slow corner, that the ECO keeps under: sign-off's
 # limit is 0.15 ns at the typical corner, which reads about 1.66 times faster
 export LDC_ECO_CLOCK_SLEW = 0.2
+# window around the registers' mean clock arrival, on sign-off's wires at the
+# slow corner, that the ECO brings the port registers back into (sign-off's
+# limit is 0.5 ns at every corner)
+export LDC_ECO_PORT_WINDOW = 0.35
 
 # sign-off reads the far end of a 2 mm tree net 30% slower than the ECO's timer
 # (2.57 ns against 1.98), so that ECO repairs slew with a wider margin

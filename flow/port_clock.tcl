@@ -231,3 +231,162 @@ proc port_clock_pull {window report} {
   puts $out "$gates_moved clock gates moved"
   close $out
 }
+
+# the clock gate above a clock pin, through the tree's own cells, or NULL
+proc port_clock_gate_above {clock_pin} {
+  set net [$clock_pin getNet]
+  while { 1 } {
+    set driver [sram_clock_driver $net]
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    if { [port_clock_is_gate $driver] } {
+      return [$driver getInst]
+    }
+    if { ![port_clock_is_tree_cell $driver] } {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc port_clock_arrivals {iterms} {
+  set arrivals {}
+  foreach iterm $iterms {
+    set arrival [sram_clock_arrival $iterm]
+    if { $arrival ne "" } {
+      lappend arrivals $arrival
+    }
+  }
+  return [lsort -real $arrivals]
+}
+
+# After routing, timed on sign-off's extraction, the port registers are brought
+# within the window of the mean again, since the tree stage's estimate is not
+# close enough: on the base layout of commit b44b72e it read the port registers
+# within -0.30/+0.29 ns and sign-off's wires put them at -0.53/+0.55 ns.
+# A late register moves up its path as at the tree stage to a net that arrives
+# within the window, whose driver may lie 1.5 times the reach away, and a late
+# gate, which carries all its registers along, to one twice the reach away, by
+# as much as its latest register lies beyond the window. An early
+# register is delayed by small buffers (size 1 for up to two loads, 2 for up
+# to five, else 4) in front of it and the early port registers of its leaf net,
+# or in front of its clock gate, one at a time while its earliest port register is
+# still early and the latest register below the new buffer stays within the
+# window. Returns the clock nets whose pins changed.
+proc port_clock_settle {window reach out} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set mean [sram_clock_register_latency]
+  puts $out [format "port registers: mean clock arrival %.3f ns, window %.3f ns" $mean $window]
+  set touched {}
+  set early [dict create]
+  set late_gates [dict create]
+  set moved 0
+  foreach name [port_clock_registers] {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin == "NULL" } {
+      continue
+    }
+    set arrival [sram_clock_arrival $clock_pin]
+    if { $arrival eq "" } {
+      continue
+    }
+    if { $arrival > $mean + $window } {
+      set old [$clock_pin getNet]
+      lassign [port_clock_tap $clock_pin [expr { $mean + $window }] [expr { 1.5 * $reach }]] tap stop
+      if { $tap != "NULL" } {
+        $clock_pin disconnect
+        $clock_pin connect $tap
+        lappend touched [$old getName] [$tap getName]
+        incr moved
+        puts $out [format "%s %+.3f ns: tap %s" $name [expr { $arrival - $mean }] [$tap getName]]
+      } elseif { $stop != "NULL" && [port_clock_is_gate $stop] } {
+        dict set late_gates [[$stop getInst] getName] 1
+      } else {
+        puts $out [format "%s %+.3f ns: late, no earlier net within reach" $name [expr { $arrival - $mean }]]
+      }
+    } elseif { $arrival < $mean - $window } {
+      set gate [port_clock_gate_above $clock_pin]
+      if { $gate != "NULL" } {
+        dict lappend early "gate [$gate getName]" $clock_pin
+      } else {
+        dict lappend early "net [[$clock_pin getNet] getName]" $clock_pin
+      }
+    }
+  }
+  puts $out "$moved late registers moved"
+
+  foreach name [dict keys $late_gates] {
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set arrivals [port_clock_arrivals [port_clock_gate_registers $gate]]
+    set late [expr { [lindex $arrivals end] - ($mean + $window) }]
+    set room [expr { [lindex $arrivals 0] - ($mean - $window) }]
+    set arrival [sram_clock_arrival $clock_pin]
+    set old [$clock_pin getNet]
+    lassign [port_clock_tap $clock_pin [expr { $arrival - $late }] [expr { 2 * $reach }]] tap stop
+    if { $tap == "NULL" || $arrival - [sram_clock_arrival [sram_clock_driver $tap]] > $room } {
+      puts $out [format "clock gate %s, registers %+.3f to %+.3f ns: late, no earlier net within reach and room" \
+        $name [expr { [lindex $arrivals 0] - $mean }] [expr { [lindex $arrivals end] - $mean }]]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    lappend touched [$old getName] [$tap getName]
+    puts $out [format "clock gate %s, registers %+.3f to %+.3f ns: tap %s" $name \
+      [expr { [lindex $arrivals 0] - $mean }] [expr { [lindex $arrivals end] - $mean }] [$tap getName]]
+  }
+
+  set delays 0
+  dict for {key pins} $early {
+    lassign $key kind name
+    if { $kind eq "gate" } {
+      set gate [$block findInst $name]
+      set loads [list [$gate findITerm CLK]]
+      set below [port_clock_gate_registers $gate]
+    } else {
+      set loads $pins
+      set below $pins
+    }
+    set before [port_clock_arrivals $pins]
+    set gain 0.0
+    set count 0
+    while { $count < 3 } {
+      set earliest [lindex [port_clock_arrivals $pins] 0]
+      set latest [lindex [port_clock_arrivals $below] end]
+      if { $earliest >= $mean - $window || $latest + max($gain, 0.05) > $mean + $window } {
+        break
+      }
+      set x 0
+      set y 0
+      foreach load $loads {
+        set box [$load getBBox]
+        set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+        set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+      }
+      set x [expr { $x / [llength $loads] / $units }]
+      set y [expr { $y / [llength $loads] / $units }]
+      lappend touched [[[lindex $loads 0] getNet] getName]
+      set names {}
+      foreach load $loads {
+        lappend names [sram_clock_pin_name $load]
+      }
+      set size [expr { [llength $loads] <= 2 ? 1 : [llength $loads] <= 5 ? 2 : 4 }]
+      insert_buffer -buffer_cell sg13g2_buf_$size -load_pins [get_pins $names] -location [list $x $y] \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+      lappend touched [[[lindex $loads 0] getNet] getName]
+      set gain [expr { [lindex [port_clock_arrivals $pins] 0] - $earliest }]
+      incr count
+      incr delays
+    }
+    set after [port_clock_arrivals $pins]
+    puts $out [format "%s %s, %d port registers %+.3f to %+.3f ns: %d delay buffers, now %+.3f to %+.3f ns" \
+      $kind $name [llength $pins] [expr { [lindex $before 0] - $mean }] [expr { [lindex $before end] - $mean }] \
+      $count [expr { [lindex $after 0] - $mean }] [expr { [lindex $after end] - $mean }]]
+  }
+  puts $out "$delays delay buffers"
+  puts $out [format "registers' mean clock arrival now %.3f ns" [sram_clock_register_latency]]
+  return [lsort -unique $touched]
+}
