@@ -10,6 +10,8 @@
 # 6_1_fill.odb, from which the flow's final report and GDS steps go on.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../$::env(LDC_ECO_FROM)/6_final.odb ../$::env(LDC_ECO_FROM)/6_final.sdc
+source [file join [file dirname $::env(POST_CTS_TCL)] sram_clock.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] port_clock.tcl]
 
 proc eco_read_parasitics {} {
   foreach corner $::env(CORNERS) {
@@ -123,6 +125,8 @@ eco_report "before the repair" $report
 global_route -start_incremental
 remove_fillers
 lassign [eco_state] insts_before nets_before
+# port registers back within the window of the mean on sign-off's wires
+lappend ::eco_clock_nets {*}[port_clock_settle $::env(LDC_ECO_PORT_WINDOW) $::env(LDC_PORT_CLOCK_REACH) $report]
 eco_clock_slew $::env(LDC_ECO_CLOCK_SLEW) $report
 
 # Area keeps its default price, since the final cells count against the
