@@ -1026,7 +1026,17 @@ Timing was closed in the layout, in steps that each keep a margin set in
   load with 40% in hand (LDC_ECO_SLEW_MARGIN, because sign-off reads the far
   end of a 2 mm tree net 30% slower than the ECO's timer), setup again and
   hold at every end under 0.03 ns (LDC_ECO_SO_HOLD_MARGIN). Unchanged cells keep their places and their wires,
-  and every net that the ECO touched is routed again.
+  and every net that the ECO touched is routed again. Before the repair, each
+  round brings the port registers back within 0.35 ns of the registers' mean
+  clock arrival on sign-off's wires (LDC_ECO_PORT_WINDOW): a late register
+  moves up its clock path to a net that arrives within the window, a late
+  clock gate likewise with all its registers, and an early register, or its
+  clock gate, gets up to three small buffers in front of its clock pin. The
+  tree stage's estimate does not place them closely enough: on the base
+  layout of commit b44b72e it read the port registers within -0.30/+0.29 ns
+  of the mean, and sign-off's wires put them at -0.53/+0.55 ns. Then it sizes
+  up or buffers the driver of every clock pin over 0.2 ns of slew at the slow
+  corner (LDC_ECO_CLOCK_SLEW).
 
 The ECO scripts stand in ``tools/`` and are run from the Makefile. Sign-off
 judges the layout of the third round.
