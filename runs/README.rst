@@ -41,6 +41,9 @@ signoff-12       6474bb3   sign-off   +0.104      +0.104      0          +0.032 
 tr_reach         ceb5f8b   tree       n/a         n/a         n/a        n/a       n/a       n/a  n/a
 tr_gate          b44b72e   tree       -0.10       -0.10       not read   not read  n/a       n/a  n/a
 tr_band          b44b72e   tree       +0.37       +0.37       not read   not read  n/a       n/a  n/a
+tr_settle        30a0585   ECO        +0.100      +0.100      0          +0.053    n/a       n/a  n/a
+signoff-13       b379ba6   sign-off   +0.106      +0.106      0          +0.050    n/a       0    2.253
+rev2-signoff-04  b379ba6   sign-off   +0.102      +0.102      0          +0.056    n/a       0    2.255
 ===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
@@ -73,7 +76,12 @@ take the flow with the port pull's gate rule to the tree stage, on the placed
 design of commit f0ad099, the output stage over the whole east column (tr_gate), and
 with the output stage in its east band from global placement on (tr_band);
 their slacks are the layout tool's after the post-tree repair (record
-signoff-13). Routed slacks are the layout tool's after
+signoff-13). Trial tr_settle is one ECO round with the port-register step on
+the base layout of commit b44b72e, with the ECO's own slacks on the old wires;
+sign-off's clocks check alone passed on it (record signoff-13). Runs
+signoff-13 and rev2-signoff-04 are the whole runs of both revisions from one
+commit and one fresh clone; each ends SIGNOFF OPEN with only the mutants row
+open. Routed slacks are the layout tool's after
 its ECO; sign-off reads them worse (run signoff-01). From place-03 on, the
 overflow column gives the gcell edges left short by global routing. The
 overflow of place-01 is the share of the die above routing capacity in a

@@ -10,56 +10,54 @@ APB3. It is delivered in two revisions from one frozen netlist: the base outline
 of 3173.76 x 1984.50 um, and a second outline of 3173.76 x 1863.54 um that gives
 the south strip to a neighbour and keeps every pin in place.
 
-Neither revision is signed off. The base outline's latest whole run,
-signoff-12 (commit 6474bb3), passes 28 of sign-off's checks, DRC, LVS, IR drop,
-setup, hold and the die-area goal among them, and fails the clock check: the
-output stage's registers arrive up to 0.98 ns after the registers' mean (limit
-0.5 ns) and 20 of their clock pins exceed the slew limit. The cause is
-found (record signoff-12) and changes to the flow and the ECO that address it
-are committed, but no whole run with them exists yet. The second revision's latest whole run is
-rev2-signoff-03 (SIGNOFF OPEN, only the mutants open), on a layout from before
-the fixes of runs signoff-11 and signoff-12; its new layout, built beside
-signoff-12, kept a setup miss of -0.047 ns through its ECO and was not signed
-off. The mutants check is open in both with a 'tool:' row.
+Neither revision is signed off, and each is one row short of it. Both whole
+runs are from commit b379ba6, made from a fresh clone with an empty build
+folder: run signoff-13 (base outline) and run rev2-signoff-04 (second
+revision) each end SIGNOFF OPEN, with every check passing but the mutants
+check, which stays open with a 'tool:' row (23 of 30 mutants caught, bar 26;
+the six undecided survivors are proved by the project's own check). DRC, LVS,
+IR drop, setup and hold at every corner, the clock check with its port-register
+window, the die-area goal and, in the second revision, the frozen ports and
+pin order all pass. The project's own checks pass on both final layouts.
 
-| base outline, run signoff-12 | second revision, layout built beside signoff-12 |
+| base outline, run signoff-13 | second revision, run rev2-signoff-04 |
 |---|---|
-| ![base outline](runs/signoff-12-overview.png) | ![second revision](runs/rev2-layout-12-overview.png) |
+| ![base outline](runs/signoff-13-overview.png) | ![second revision](runs/rev2-signoff-04-overview.png) |
 
 The pictures show the macros in grey and the placed standard cells coloured by
 the region of their unit: the west column (gather units, writers, cache
 control, registers, input stage) in cyan, the coordinate channel in orange,
-the R, G and B slices in red, green and blue, and the output stage in the east
-column in violet. The routed layouts are in the run records.
+the R, G and B slices in red, green and blue, and the output stage in its band
+of the east column, around the output pins, in violet. The routed layouts are
+in the run records.
 
 ## Targets and results
 
-The base figures are from run signoff-12 (commit 6474bb3) and the second
-revision's from run rev2-signoff-03 (layout of commit 519cc75, sign-off at
-f0ee800) unless the row names another run. No one commit has a whole run of
-both revisions yet.
+Every figure is from commit b379ba6: the base outline's from run signoff-13
+and the second revision's from run rev2-signoff-04, unless the row names
+another run.
 
-| target | specification | measured | commit, run |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 6.4516 ns at slow, 1.08 V, 125 C | setup +0.104 ns at sign-off | 6474bb3, signoff-12 |
-| core clock, second revision | 6.4516 ns at slow, 1.08 V, 125 C | setup +0.105 ns at sign-off; -0.047 ns on the layout tool's timer for the layout built beside signoff-12 | 519cc75, rev2-signoff-03 |
-| hold | met at every corner | +0.032 ns (base), +0.039 ns (second revision), fast corner | signoff-12; rev2-signoff-03 |
-| port-register clock window | within 0.5 ns of the mean | 0.984 ns (base, fails); 0.258 ns on the die of signoff-11; 0.219 ns (second revision) | signoff-12, signoff-11; rev2-signoff-03 |
-| clock slew | at most 150 ps at the typical corner | 418 ps on 20 output-stage pins (base, fails); met (second revision) | signoff-12; rev2-signoff-03 |
-| die area | at most 6.3 mm2 | 6.298 mm2 (base), 5.914 mm2 (second revision) | signoff-12; rev2-signoff-03 |
-| DRC, LVS | clean | clean in both | signoff-12; rev2-signoff-03 |
-| sustained throughput, 3-pixel map | at least 0.8 pixel per cycle | 0.8463 (RTL and the final netlist) | signoff-12 and own-throughput |
-| full 1920x1200 frame | at least 0.8 pixel per cycle | 0.9731 (RTL) | own-full-frame, signoff-10 |
-| throughput without bank conflicts | one pixel per cycle | 0.9701 (RTL, coordinate generator's row and cell cycles included) | bench identity, signoff-12 |
+| core clock | 6.4516 ns at slow, 1.08 V, 125 C | setup +0.106 ns (base), +0.102 ns (second revision) at sign-off | signoff-13; rev2-signoff-04 |
+| hold | met at every corner | +0.050 ns (base), +0.056 ns (second revision), fast corner | signoff-13; rev2-signoff-04 |
+| port-register clock window | within 0.5 ns of the mean | 0.348 ns (base), 0.195 ns (second revision), slow corner | signoff-13; rev2-signoff-04 |
+| clock slew | at most 150 ps at the typical corner | 122.8 ps (base), 75.4 ps (second revision) | signoff-13; rev2-signoff-04 |
+| die area | at most 6.3 mm2 | 6.298 mm2 (base), 5.914 mm2 (second revision) | signoff-13; rev2-signoff-04 |
+| DRC, LVS | clean | clean in both | signoff-13; rev2-signoff-04 |
+| sustained throughput, 3-pixel map | at least 0.8 pixel per cycle | 0.8463 (RTL and both final netlists) | both runs and own-throughput |
+| full 1920x1200 frame | at least 0.8 pixel per cycle | 0.9731 (RTL) | own-full-frame, both runs |
+| throughput without bank conflicts | one pixel per cycle | 0.9701 (RTL, coordinate generator's row and cell cycles included) | bench identity, both runs |
 | window to east output latency | at most 12 cycles | 10 cycles, checked by an RTL assertion | every bench run |
-| planned size | about 105,000 cells | 109,472 logic cells (TAPS = 4) | signoff-12 |
-| utilization, base outline | 58% | 57.7% of the final cells | signoff-12, own-utilization |
-| utilization, second revision | at most 66% | 63.7% of the final cells | rev2-signoff-03 |
-| kept pins, second revision | west, east and north pins unmoved | 193 of 193; ports and pin order frozen in its configuration | rev2-signoff-03, own-pins |
-| static IR drop | at most 3% per rail | 0.095% (base, 130.5 mW) and 0.07% (second revision) | signoff-12; rev2-signoff-03 |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | signoff-12 |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30 (open, 'tool:' row), 18 of 20; the six undecided survivors proved by own-mutants | signoff-12 |
-| planted faults | each caught by its bench run | 4 of 4 | signoff-12 |
+| planned size | about 105,000 cells | 109,472 logic cells (TAPS = 4) | signoff-13 |
+| utilization, base outline | 58% | 57.6% of the final cells | signoff-13, own-utilization |
+| utilization, second revision | at most 66% | 63.8% of the final cells | rev2-signoff-04, own-utilization |
+| kept pins, second revision | west, east and north pins unmoved | 193 of 193 pins unmoved; ports and pin order frozen (0 changes) | rev2-signoff-04, own-pins |
+| static IR drop | at most 3% per rail | 0.081% (base, 134.4 mW) and 0.055% (second revision, 131.6 mW) | signoff-13; rev2-signoff-04 |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | signoff-13 |
+| mutants | 26 of 30, 14 of 20 in control | 23 of 30 (open, 'tool:' row), 18 of 20; the six undecided survivors proved by own-mutants | signoff-13; rev2-signoff-04 |
+| planted faults | each caught by its bench run | 4 of 4 | signoff-13; rev2-signoff-04 |
+| hand-off views | against the port budgets and the layout's pins | own-views passes: least margin 0.495 ns (base), 0.537 ns (second revision) | signoff-13; rev2-signoff-04 |
 
 ## RTL freeze
 
@@ -90,7 +88,9 @@ both modes, the floorplan on the outline of the RTL freeze, pins, power grid
 and scan chains, trees by place for nets of high fanout, the clock tree with
 early SRAM branches, routing with no router violation, antennas, DRC with the
 rows cut back from the macros, LVS, IR drop, the ECO on sign-off's own
-extraction with a hold margin, the crossings check with the APB read data as a
+extraction with a hold margin and a step that settles the port registers'
+clock arrival on sign-off's wires, the clock check (port-register window and
+clock slew) in both revisions, the output stage in a band of the east column, the crossings check with the APB read data as a
 qualified crossing, the second revision's frozen ports and pin order, the
 hand-off views (`make views`), and the project's own checks (scan shift
 through every chain, four-state reset, throughput on the final netlist, a full
@@ -99,23 +99,22 @@ sign-off's proof leaves undecided; see the own checks in doc/).
 
 Open:
 
-- the output stage's clock arrival and slew in the base outline (run
-  signoff-12). The port pull now has a reach of 100 um and the ECO buffers a
-  clock pin that stays over its slew margin; at the tree stage the output
-  stage's gated branches still read +0.59 ns late by the flow's estimate
-  (trial tr_reach), so the whole run may still miss the window;
-- setup in the second revision's new layout (-0.047 ns after its ECO); the ECO
-  now repairs a remaining miss with area priced lower. Neither revision has a
-  whole run from the current commit, so no release is made;
-- mutants: 23 of 30 caught (bar 26). Six survivors change no output, proved by
-  `make own-mutants` where the check's own proof stays undecided under a fixed
-  CPU limit that its patience does not raise, hence a 'tool:' row. Survivors
-  18, 31 and 91 change only SRAM pins, which the bench may not reach;
-- the own check of the views (own-views) fails on the views of run
-  signoff-12: four inputs by up to 0.343 ns, since the check launches the
-  outside delays at the abstract's clock latency (3.958 ns there), which the
-  output stage's late branches set, where sign-off counts from the registers'
-  mean arrival (3.106 ns);
+- mutants: 23 of 30 caught (bar 26) in both runs. Six survivors change no
+  output, proved by `make own-mutants` where the check's own proof stays
+  undecided under a fixed CPU limit that its patience does not raise, hence a
+  'tool:' row in `signoff/pending`. Survivors 18, 31 and 91 change only SRAM
+  pins, which the bench may not reach;
+- neither revision is signed off, since only SIGNOFF PASS is; release 1.0
+  (below) carries the open mutants row;
+- the base tree spreads its core registers' clock arrival over 1.24 ns at the
+  slow corner (2.751 to 3.991 ns), against 0.55 ns in the second revision and
+  0.81 ns in run signoff-10. No limit bounds it and setup and hold pass, but
+  the port registers meet their window only through the ECO's port-register
+  step (38 delay buffers and 4 moved registers), since the tree stage's
+  estimate reads the routed spread too narrow;
+- the clock gate `u_filter_b.g_stage_gate[4]` keeps registers up to 0.61 ns
+  after the mean in the base layout: its one port register was moved, and no
+  earlier net of the gate's polarity lies within 200 um of it;
 - CI (`.ci/run`) runs four sign-off extractions of about 13 minutes each, so
   it takes about an hour against about 30 minutes asked;
 - the layout flow's own stages follow file dates, not content, so a change to
@@ -123,6 +122,16 @@ Open:
 - the clock trunk down the west column is not built as a placed trunk with one
   tap per band: the tree builder builds the whole core clock tree from the
   north-west pin.
+
+## Release 1.0
+
+Release 1.0 is commit b379ba6, whose whole runs signoff-13 and rev2-signoff-04
+give every figure above; the records in runs/ hold their sign-off lines, worst
+paths and pictures, and `runs/signoff.csv` their figures. `make signoff` and
+`make signoff LDC_REVISION=2` rebuild both revisions and their hand-off views
+from the committed files. Both runs end SIGNOFF OPEN, open only on the mutants
+row above, so the release is not signed off; `signoff run --release`, whose
+bars leave nothing open, was not run.
 
 The kit's extra DRC rules are left out of the sign-off run, as a release run
 leaves them out above 10,000 cells; in an earlier run they took over 75 minutes
