@@ -741,8 +741,8 @@ free core, mm2             3.913                3.536
 planned utilization        57.9%                64.1%
 =========================  ===================  ===================
 
-The free core is that of the final layouts of runs signoff-10 and
-rev2-signoff-03, as ``scripts/check_floorplan.py`` measures it.
+The free core is that of the final layouts of runs signoff-13 and
+rev2-signoff-04, as ``scripts/check_floorplan.py`` measures it.
 
 SRAM rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -868,8 +868,8 @@ from the macros and was flipped, which put its N-well closer to the macros'
 N-well than the 1.8 um of P-well that rule NW.b1 asks between wells of
 different nets. Run signoff-10 counted 778 NW.b1 violations along that edge
 (y = 1431.34 um). Trial tr_rows, the base flow with the cut, routed with no
-violation of sign-off's DRC check on 1% fewer row sites. The layouts of runs
-signoff-10 and rev2-signoff-03 were built before the cut.
+violation of sign-off's DRC check on 1% fewer row sites, and runs signoff-13
+and rev2-signoff-04 are DRC clean with it.
 
 Pins
 ~~~~
@@ -976,8 +976,8 @@ tree step builds the whole core clock tree from the north-west pin in one pass,
 and the flow has no trunk step. No run record gives a reason for leaving it
 out. The scripts show what stands in its place: the SRAM lead, the tree balance
 and the port-register window are each set by a step on the tree built from the
-pin, and sign-off's clock checks pass on it in runs signoff-10 and
-rev2-signoff-03.
+pin, and sign-off's clock checks pass on it in runs signoff-13 and
+rev2-signoff-04.
 
 Nets of high fanout other than clocks get buffer trees by place after global
 placement (``flow/fanout_tree.tcl``). Every net of more than 24 loads, or of
@@ -1062,73 +1062,83 @@ slow corner (1.08 V, 125 C) unless it names another. Clock figures were
 measured on the run's final layout with sign-off's own extraction and the
 functional constraints, with 5% OCV.
 
-Run signoff-10, the base outline (layout of commit 519cc75):
+Run signoff-13, the base outline (commit b379ba6):
 
 ==========================================  ===================================
 figure                                      value
 ==========================================  ===================================
-final cells                                 2.261 mm2, 140,394 cells
-growth from the synthesized cells           1.307
-utilization of the free core                57.8%
-region density after detailed placement     west 50.4%, east 27.7%, coordinate
-                                            60.1%, R 58.5%, G 59.4%, B 59.3%
-``clk`` tree                                3,645 buffers, 16,000 sinks, 18 to
-                                            22 levels
-``apb_pclk`` tree                           20 buffers, 56 sinks
-tree balance step                           its one round undone, no change
-port registers moved to the mean            0
-``clk`` insertion delay at the registers    mean 3.108 ns, 2.835 to 3.641 ns
-``clk`` skew between registers              0.806 ns
-SRAM clock lead on the registers' mean      mean 0.803 ns, 0.456 ns (bank R0)
-                                            to 1.143 ns (bank R5)
-``apb_pclk`` insertion delay, skew          0.616 ns, 0.018 ns
-port-register window                        0.476 ns (limit 0.5 ns)
-trees of high fanout                        282 nets, 5,999 buffers
-scan chains 0 to 14                         1,065 flops (chains 3, 7, 11 and
-                                            14: 1,066)
-scan chain 15                               56 flops
-feed points, static IR drop                 1025, 0.13%
-setup slack, functional                     +0.115 ns
-hold slack, functional, fast corner         +0.005 ns
-setup slack, shift                          +26.150 ns
-ECO rounds, setup before and after          -0.271 to +0.096 ns (4,060 cells),
-                                            +0.032 to +0.104 ns (104 cells),
-                                            +0.114 to +0.114 ns (13 cells)
-DRC violations                              778, rule NW.b1
-==========================================  ===================================
-
-Run rev2-signoff-03, the second revision (layout of commit 519cc75):
-
-==========================================  ===================================
-figure                                      value
-==========================================  ===================================
-final cells                                 2.251 mm2, 140,028 cells
-growth from the synthesized cells           1.301
-utilization of the free core                63.7%
-region density after detailed placement     west 53.9%, east 29.5%, coordinate
-                                            84.5%, R 58.6%, G 58.5%, B 59.3%
-``clk`` tree                                3,615 buffers, 16,000 sinks, 19 to
+final cells                                 2.253 mm2, 139,160 cells
+growth from the synthesized cells           1.302
+utilization of the free core                57.6%
+region density after detailed placement     west 50.8%, east band 60.7%,
+                                            coordinate 60.0%, R 58.9%,
+                                            G 59.7%, B 59.7%
+``clk`` tree                                3,707 buffers, 16,000 sinks, 20 to
                                             24 levels
-``apb_pclk`` tree                           16 buffers, 56 sinks
-tree balance step                           its one round changed no cell
-port registers moved to the mean            0
-``clk`` insertion delay at the registers    mean 3.050 ns, 2.878 to 3.736 ns
-``clk`` skew between registers              0.859 ns
-SRAM clock lead on the registers' mean      mean 0.812 ns, 0.308 ns (bank R2)
-                                            to 0.953 ns (bank G2)
-``apb_pclk`` insertion delay, skew          0.589 ns, 0.012 ns
-port-register window                        0.219 ns (limit 0.5 ns)
-trees of high fanout                        282 nets, 5,999 buffers
-scan chains 0 to 14                         1,065 flops (chains 3, 7, 11 and
-                                            14: 1,066)
-scan chain 15                               56 flops
-feed points, static IR drop                 984, 0.07%
-setup slack, functional                     +0.105 ns
-hold slack, functional, fast corner         +0.039 ns
-setup slack, shift                          +25.890 ns
-ECO rounds, setup before and after          -0.271 to +0.064 ns (1,432 cells),
-                                            +0.080 to +0.105 ns (123 cells),
-                                            +0.094 to +0.104 ns (9 cells)
+``apb_pclk`` tree                           31 buffers, 89 sinks
+tree balance step                           its one round undone, no change
+port registers moved at the tree stage      5 registers, 7 clock gates
+ECO port-register step                      4 registers moved, 38 delay
+                                            buffers (rounds 1 and 2)
+``clk`` insertion delay at the registers    mean 3.268 ns, 2.751 to 3.991 ns
+``clk`` skew between registers              1.240 ns
+SRAM clock lead on the registers' mean      mean 1.097 ns, 0.309 ns (bank B0)
+                                            to 1.627 ns (bank G4)
+``apb_pclk`` insertion delay, skew          0.592 ns, 0.009 ns
+port-register window                        0.348 ns (limit 0.5 ns)
+clock slew at the typical corner            122.8 ps (limit 150 ps)
+trees of high fanout                        351 nets, 6,327 buffers
+scan chains 0 to 14                         1,065 flops (four chains: 1,066)
+scan chain 15                               89 flops
+feed points, static IR drop                 1025, 0.081%
+setup slack, functional                     +0.106 ns
+hold slack, functional, fast corner         +0.050 ns
+setup slack, shift                          +25.989 ns
+ECO rounds, setup before and after          -0.128 to +0.100 ns (1,276 cells),
+                                            +0.060 to +0.104 ns (102 cells),
+                                            +0.085 to +0.107 ns (15 cells)
+DRC violations                              0
+==========================================  ===================================
+
+The spread of the core registers' clock arrival is wider than in run
+signoff-10 (0.806 ns), whose tree was built with the output stage over the
+whole east column and no port-register step in the ECO; sign-off bounds only
+the port registers, and setup and hold pass on the tree as built.
+
+Run rev2-signoff-04, the second revision (commit b379ba6):
+
+==========================================  ===================================
+figure                                      value
+==========================================  ===================================
+final cells                                 2.255 mm2, 141,018 cells
+growth from the synthesized cells           1.303
+utilization of the free core                63.8%
+region density after detailed placement     west 54.2%, east band 60.9%,
+                                            coordinate 84.2%, R 58.8%,
+                                            G 58.5%, B 59.7%
+``clk`` tree                                4,253 buffers, 16,000 sinks, 22 to
+                                            28 levels
+``apb_pclk`` tree                           17 buffers, 89 sinks
+tree balance step                           its one round undone, no change
+port registers moved at the tree stage      0
+ECO port-register step                      nothing to move or delay
+``clk`` insertion delay at the registers    mean 3.073 ns, 2.862 to 3.411 ns
+``clk`` skew between registers              0.549 ns
+SRAM clock lead on the registers' mean      mean 0.837 ns, 0.615 ns (bank B0)
+                                            to 0.940 ns (bank B2)
+``apb_pclk`` insertion delay, skew          0.542 ns, 0.012 ns
+port-register window                        0.195 ns (limit 0.5 ns)
+clock slew at the typical corner            75.4 ps (limit 150 ps)
+trees of high fanout                        351 nets, 6,327 buffers
+scan chains 0 to 14                         1,065 flops (four chains: 1,066)
+scan chain 15                               89 flops
+feed points, static IR drop                 984, 0.055%
+setup slack, functional                     +0.102 ns
+hold slack, functional, fast corner         +0.056 ns
+setup slack, shift                          +25.960 ns
+ECO rounds, setup before and after          -0.256 to +0.081 ns (1,279 cells),
+                                            -0.072 to +0.102 ns (59 cells),
+                                            +0.102 to +0.102 ns (4 cells)
 DRC violations                              0
 ==========================================  ===================================
 
