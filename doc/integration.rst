@@ -117,8 +117,8 @@ them comes on top of this budget and must be shared out at the chip level.
 revision  feed points VDD,    power        worst drop    run
           VSS
 ========  ==================  ===========  ============  ===============
-base      533, 492            132.9 mW     0.129% (VDD)  signoff-10
-second    492, 492            132.4 mW     0.074% (VDD)  rev2-signoff-03
+base      533, 492            134.4 mW     0.081% (VDD)  signoff-13
+second    492, 492            131.6 mW     0.055% (VSS)  rev2-signoff-04
 ========  ==================  ===========  ============  ===============
 
 The power is that of the workload run at the typical corner and the nominal
@@ -131,36 +131,40 @@ Clocks
 ``clk`` enters at the north-west corner. Its tree is built after placement with
 leaf clusters of at most 8 sinks and a skew bound of 0.3 ns. The SRAM clock pins
 are not balanced with the registers: each is moved to the net on its own tree
-path that arrives about 0.8 ns ahead of the registers' mean, through a buffer
-beside the macro, which gives the SRAM read paths that time. Port budgets count
-from the registers' mean arrival, so the chip must present ``clk`` at the pin
-with the latency that its own tree balances against that mean. ``apb_pclk``
-has a small tree of its own near the north pins.
+path that arrives about 0.8 ns ahead of the registers' mean by the tree
+stage's estimate (1.10 ns on average on sign-off's wires in the base, 0.84 ns
+in the second revision), through a buffer beside the macro, which gives the
+SRAM read paths that time. The registers on
+port paths are held within 0.35 ns of the registers' mean on sign-off's wires
+by the ECO, with small delay buffers in front of early ones. ``apb_pclk`` has a
+small tree of its own near the north pins.
 
-The abstracts give the block's insertion delay as clock tree path arcs at the
-clock pins. The maximum is the latest register and the minimum the earliest
-SRAM clock pin. The chip's tree must take the maximum as the block's latency,
-which is what the port check assumes. The figures below are read at an ideal
-edge on the pin.
+Port budgets count from the registers' mean arrival, so the chip must clock
+the outside registers of each port at the latency of the views' latency file
+for its clock and corner: the arrival at the register clock pin that
+sign-off's SDC refers the port delays to. The abstracts give the block's
+insertion delay as clock tree path arcs at the clock pins, the maximum at the
+latest register and the minimum at the earliest SRAM clock pin; a chip
+balanced to the maximum gives the inputs less and the outputs more time than
+the budgets. The arcs below are read at an ideal edge on the pin; the
+latency files include sign-off's derates and the port's driving cell.
 
-==========  ==============  ===========================  ===========================  ==============
-revision    corner          ``clk`` min / max (ns)       ``apb_pclk`` min / max (ns)  sign-off mean
-==========  ==============  ===========================  ===========================  ==============
-base        slow            1.852 / 3.527                0.504 / 0.522                3.108 ns
-base        typical         1.249 / 2.268                0.329 / 0.345
-base        fast            0.897 / 1.600                0.237 / 0.251
-second      slow            1.960 / 3.601                0.494 / 0.506                3.050 ns
-second      typical         1.301 / 2.306                0.319 / 0.326
-second      fast            0.918 / 1.573                0.225 / 0.232
-==========  ==============  ===========================  ===========================  ==============
+==========  ==============  ======================  ======================  ======================
+revision    corner          ``clk`` arcs min / max  ``apb_pclk`` arcs min   latency file ``clk`` /
+                            (ns)                    / max (ns)              ``apb_pclk`` (ns)
+==========  ==============  ======================  ======================  ======================
+base        slow            1.544 / 3.895           0.461 / 0.470           3.433 / 0.622
+base        typical         1.037 / 2.392           0.297 / 0.307           2.159 / 0.398
+base        fast            0.731 / 1.543           0.205 / 0.216           1.435 / 0.270
+second      slow            2.031 / 3.310           0.337 / 0.350           3.227 / 0.569
+second      typical         1.328 / 2.168           0.220 / 0.230           2.083 / 0.358
+second      fast            0.926 / 1.515           0.156 / 0.166           1.440 / 0.236
+==========  ==============  ======================  ======================  ======================
 
-The base figures are from run signoff-10 and the second revision's from run
-rev2-signoff-03. The sign-off mean is the mean ``clk`` arrival at the
-registers at the slow corner (figure ``clock_latency_ns``). It lies about
-0.4 ns before the abstract's maximum, so a chip balanced to the maximum gives
-the inputs that much less and the outputs that much more than the budgets
-above. At the maximum the least margin of a pixel port is 0.199 ns
-(``s_axis_tlast``, base) and 0.254 ns (``m_axis_tready``, second revision).
+The base figures are from run signoff-13 and the second revision's from run
+rev2-signoff-04. At the latency files' values the least margin of a port at
+the slow corner is 0.495 ns (``s_axis_tlast``, base) and 0.537 ns
+(``s_axis_tuser``, second revision), by ``own-views``.
 
 Second revision
 ---------------
@@ -179,10 +183,10 @@ Sign-off runs without metal fill and without the kit's density rules and
 extra rules, which took too long at this die size. The chip must add fill
 over the block and meet the density rules across it, and run the full rule
 decks on the assembled GDS. The figures of this document come from runs
-signoff-10 and rev2-signoff-03. Neither revision is signed off yet: the base
-layout of run signoff-12 is DRC clean but fails the clock check at its output
-stage, so views for hand-off must be built again from the layouts of the
-whole runs that pass.
+signoff-13 and rev2-signoff-04 (commit b379ba6). Both end SIGNOFF OPEN, open
+only on the mutants check, which does not touch the views, so the views that
+``make signoff`` builds at that commit are the hand-off views of release 1.0;
+neither revision is signed off.
 
 SRAM models
 -----------

@@ -218,6 +218,16 @@ DEF. The reference pin's arrival includes sign-off's derates and the clock
 port's driving cell, which the abstract's arcs leave out, so the margins are
 not sign-off's slacks and differ from them by that share.
 
+==============  ===================================================================
+revision        result (runs signoff-13 and rev2-signoff-04)
+==============  ===================================================================
+base            ``L`` 3.433 ns (``clk``) and 0.622 ns (``apb_pclk``); 182 ports
+                judged, least margin 0.495 ns at ``s_axis_tlast``; 195 LEF pins
+                equal to the DEF
+second          ``L`` 3.227 ns and 0.569 ns; least margin 0.537 ns at
+                ``s_axis_tuser``; 195 LEF pins equal to the DEF
+==============  ===================================================================
+
 On edited copies of the base views the check failed as listed below.
 
 ==============================================  =====================================
