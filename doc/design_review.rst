@@ -381,8 +381,9 @@ them that changed the RTL.
        since each layout stitches its scan chains by location. The own check
        own-pins holds the coordinates.
      - the frozen check on the layouts of runs signoff-10 and
-       rev2-signoff-03 (2 of 2 items); no whole run of the second revision
-       with it exists yet
+       rev2-signoff-03 (2 of 2 items), and in the whole run rev2-signoff-04
+       against the base layout of run signoff-13 (0 changes of ports or pin
+       order); own-pins in the same run (193 pins, 0 differences)
    * - 30
      - The table named a bench run for each functional finding, but no run
        showed that the named run catches the fault.
@@ -408,11 +409,21 @@ them that changed the RTL.
        from that net's driver: 161 ps of clock slew against 150 in run
        signoff-11, and in run signoff-12 registers hung on clock gates' outputs
        600 um away made those gates' other registers 1 ns late. The pull now
-       takes a tap only within 100 um of the register, and the ECO sizes up or
-       buffers the driver of every clock pin over 0.2 ns at the slow corner.
+       takes a tap only within 100 um of the register and never the net of a
+       clock gate, whose late registers move the gate instead; the output
+       stage holds a band of the east column around its pins, so that each
+       FIFO entry's clock branch is short; and the ECO sizes up or buffers the
+       driver of every clock pin over 0.2 ns at the slow corner. The tree
+       stage's estimate still placed the port registers within -0.30/+0.29
+       ns where sign-off's wires read -0.53/+0.55 ns (base layout of commit
+       b44b72e), so each ECO round brings them back within 0.35 ns of the
+       mean on sign-off's wires, moving late ones up their path and putting
+       small delay buffers in front of early ones.
      - hold +0.055 ns and window 0.258 ns in run signoff-11; run signoff-12
-       failed the window (0.984 ns) and clock slew, and the reach and the ECO's
-       clock step have no whole run yet
+       failed the window (0.984 ns) and clock slew; trials tr_gate, tr_band and
+       tr_settle (record signoff-13); runs signoff-13 and rev2-signoff-04 pass
+       the clock check (window 0.348 and 0.195 ns, slew 122.8 and 75.4 ps)
+       with hold +0.050 and +0.056 ns at the fast corner
    * - 32
      - About 120 nets over 800 um were routed at more than twice their half
        perimeter in route-03 and were not counted again.
@@ -422,13 +433,30 @@ them that changed the RTL.
        cause that route-03 found (slice channels short of horizontal tracks)
        no longer stands.
      - ``make detours`` on the final layouts of runs signoff-11 (9 of 1,334,
-       and 8 of 1,241 in the second revision's layout built beside it) and
-       signoff-12 (9 of 1,273)
+       and 8 of 1,241 in the second revision's layout built beside it),
+       signoff-12 (9 of 1,273), signoff-13 (6 of 1,327) and rev2-signoff-04
+       (8 of 1,195)
    * - 33
      - ``make signoff`` ran the three ECO rounds again on a built tree, so a
        second call cost 45 minutes before the sign-off.
      - low
      - Synthesis, the ECO rounds and the views keep a record of their inputs'
        content and run only when it changes.
-     - runs signoff-11 and signoff-12, whose ``make signoff`` found synthesis
-       and the ECO rounds unchanged and went to the sign-off
+     - runs signoff-11, signoff-12 and rev2-signoff-04, whose ``make
+       signoff`` found synthesis and the ECO rounds unchanged and went to the
+       sign-off
+   * - 34
+     - The own check of the views launched the outside delays at the Liberty
+       abstract's longest clock path (3.958 ns in run signoff-12), while the
+       port budgets count from the registers' mean arrival, and failed four
+       inputs by up to 0.343 ns that sign-off's port timing meets.
+     - low
+     - ``make views`` writes a latency file for each corner: the arrival, with
+       sign-off's SPEF and SDC, at the register clock pin that sign-off's SDC
+       refers the port delays to. The check judges the slow abstract at it.
+       Sign-off's SDC gives loads in fF without a unit line; the latency step
+       reads it so, and the integration notes say so.
+     - own-views on run signoff-12's views with latency files made from the
+       same database (pass, 0.354 ns), on edited copies (fails, own checks in
+       doc/), and in runs signoff-13 and rev2-signoff-04 (pass, 0.495 and
+       0.537 ns)
