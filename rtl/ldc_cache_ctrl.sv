@@ -295,13 +295,15 @@ module ldc_cache_ctrl (
   end
 
   // row start rule
+  // The clamp test compares at 12 bits, since window_row + 6 passes 2047 in the last rows of a
+  // frame of 2045 rows.
   logic [10:0] window_row;
   logic [11:0] row_needed;
 
   assign window_row = start_row - 11'd1;
 
   always_comb begin
-    if (closed & ((window_row + 11'd6) > (closed_rows - 11'd1))) begin
+    if (closed & (({1'b0, window_row} + 12'd6) > ({1'b0, closed_rows} - 12'd1))) begin
       row_needed = {1'b0, closed_rows} - 12'd1;
     end else begin
       row_needed = {1'b0, window_row} + 12'd6;

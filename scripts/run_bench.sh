@@ -16,6 +16,7 @@ runs=(
   "+test=crossing"
   "+test=counterexamples"
   "+test=frames +valid_gap_pct=10 +ready_low_pct=70 +seed=7"
+  "+test=tall_frame"
 )
 period_ns=6.4516
 

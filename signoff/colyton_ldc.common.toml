@@ -76,6 +76,13 @@ reason = "the bridge takes the transfer in the setup phase and answers in the ac
 [decks]
 extra_rules = false
 
+# The bench takes twelve runs at most, so the frame of the greatest legal height, a case added
+# after the bench's twelve, runs as a bench of its own; scripts/run_bench.sh runs it with the rest.
+[[extra_bench]]
+top = "ldc_tb"
+files = ["tb/ldc_tb.sv"]
+plusargs = ["+test=tall_frame"]
+
 # faults of the design review's high findings, each caught by one bench run
 [[fault]]
 name = "output_fifo_ten"

@@ -42,6 +42,9 @@ OUTPUT_CREDITS = 16
 CACHE_SLOTS = 12
 RELEASE_LAG = 4
 
+# FRAME_HEIGHT's legal range ends here
+MAX_FRAME_HEIGHT = 2045
+
 # one pixel per cycle without bank conflicts, less margin for the coordinate generator
 IDENTITY_THROUGHPUT = 0.9
 
@@ -862,12 +865,36 @@ def counterexamples():
     return case
 
 
+def tall_frame():
+    """One frame of the greatest legal height, 2045 rows in one stripe of 16 columns.
+
+    The last rows of such a frame are clamped at R - 1 with row numbers that need 12 bits once
+    six rows are added, which the cache control's row start rule has to allow for.
+    """
+    case = Case("tall_frame", 102)
+    config = ldc.Config.make(16, MAX_FRAME_HEIGHT, 16, 0, 120, 100)
+    case.configure(config)
+    case.load_map(flat_map(), config.grid_points())
+    beats = make_frame(case, config)
+    case.send(beats)
+    case.wait_output()
+    assert [(beat.data, beat.user, beat.last) for beat in case.block.output] == beats
+    return case
+
+
 GENERATORS = [identity, workload, frames, handshake, malformed, mapload,
-              reset_core, reset_apb, reset_both, crossing, counterexamples]
+              reset_core, reset_apb, reset_both, crossing, counterexamples, tall_frame]
 
 
 def main():
+    # cases named on the command line, or all
+    names = sys.argv[1:]
+    unknown = set(names) - {generator.__name__ for generator in GENERATORS}
+    if unknown:
+        sys.exit(f"unknown case: {', '.join(sorted(unknown))}")
     for generator in GENERATORS:
+        if names and generator.__name__ not in names:
+            continue
         case = generator()
         cycles = case.save()
         print(f"{case.name:16s} {len(case.program):6d} commands {len(case.inputs):6d} in "
