@@ -87,15 +87,18 @@ interface            clock           budget outside    notes
 ===================  ==============  ================  ==========================
 
 ``apb_pclk`` is asynchronous to ``clk``. Both resets are asynchronous inputs
-and must be held for at least 4 cycles of each clock. The drivers assumed at
-every port are ``sg13g2_buf_4`` with a load of 20 fF.
+and must be held for at least 4 cycles of ``apb_pclk`` and 4 cycles of ``clk``
+(105.8 ns with both clocks at their nominal periods; specification, section
+Resets). The drivers assumed at every port are ``sg13g2_buf_4`` with a load of
+20 fF.
 
-``apb_prdata`` is driven from the core's held read data on ``clk``, so its
-arcs in the abstract start at ``clk``. It is bounded by one ``apb_pclk``
-period and sampled only after the synchronized acknowledge. The abstracts leave
-out the constraints' exceptions with ``-through`` or ``-to`` and the bounds of
-the crossings, so the chip's timing must take the crossings from the
-constraints above, not from the abstract. The abstracts hold no arcs for
+``apb_prdata`` leaves the bridge's read data register on ``apb_pclk``: its
+arcs in the abstracts start at ``apb_pclk``, and it has the 10 ns budget of the
+other APB outputs with no exception. The bounds of the crossings between
+``apb_pclk`` and ``clk`` apply to the block's internal paths only. The
+abstracts leave out the constraints' exceptions with ``-through`` or ``-to``
+and those internal bounds, so a chip that times the block's netlist rather than
+its abstract must take them from the block's constraints. The abstracts hold no arcs for
 ``scan_en`` and ``scan_mode``, which the functional mode holds at 0, and none for
 the unread input bits and the constant output bits.
 
@@ -203,8 +206,8 @@ the Liberty files model the ports only.
 Stream use
 ----------
 
-Columns within 4 pixels of an inner stripe edge are computed from a source
-position clamped to the stripe and are approximations. The stripe overlap of 8
+Columns within 4 pixels of an inner stripe edge are computed with their tap
+columns clamped to the stripe and are approximations. The stripe overlap of 8
 columns lets the consumer discard them. The first frame after a core reset uses
 the reset values of every register. A correction map is loaded under CTRL.HOLD
 (specification, section Configuration).

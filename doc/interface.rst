@@ -94,6 +94,8 @@ offset   register         type  reset           fields
 0x02C    COEF_B           P     0x0000_0000     as COEF_R
 =======  ===============  ====  ==============  ==================================
 
+Each STATUS bit follows its event within 2 ``clk`` cycles.
+
 Any other offset below 0x2000 reads as 0, ignores writes and answers OKAY.
 
 Grid window
@@ -113,5 +115,5 @@ A write to +0 goes to a staging register of the bridge side of the registers.
 A write to +4 writes ``{gain, staging}`` as one 48-bit word into the grid SRAM,
 so a point is written with the +0 word first. A read of +0 or +4 reads the SRAM
 word and returns that half. Point indices 221 to 255 address SRAM words that the
-coordinate generator never reads. Offsets at 0x3800 and above read as 0 and
-ignore writes.
+coordinate generator never reads. Offsets at 0x3800 and above read as 0,
+ignore writes and take the time of a register access.

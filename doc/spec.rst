@@ -234,7 +234,11 @@ A row's taps are mapped once input row ``y + 6`` has arrived or the stripe is
 closed, because the clamp at ``R - 1`` is final only then. The window issues
 the row's first pixel once row ``min(y + 6, R - 1)`` has arrived, and a row is
 counted as released in the cycle in which its last pixel enters the window
-address register.
+address register. When the window waits for it, the first pixel of output row
+``y`` is transferred on ``m_axis`` at the 14th ``clk`` edge after the edge that
+accepted the last pixel of row ``min(y + 6, R - 1)`` (with TAPS = 4, 3 and 2,
+and ``m_axis_tready`` high); after a stripe closed by malformed input it may
+come later.
 
 Write buffer, held words and the stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,10 +309,15 @@ Configuration
 
 Software writes the programmed set (FRAME_SIZE, STRIPE, CENTER, GRID_STEP,
 GRID_RECIP and the three COEF registers) and then writes COMMIT. COMMIT copies
-the programmed set into the committed set and sets STATUS.COMMIT_PENDING. At the
-next accepted TUSER the committed set enters a two-entry configuration queue and
-COMMIT_PENDING clears. Without a pending commit, a TUSER enters the previous
-frame's entry again. The entry belongs to the frame that this TUSER starts.
+the programmed set into the committed set and sets STATUS.COMMIT_PENDING. When
+the frame of the next accepted TUSER starts (at the TUSER's acceptance, or, for
+a TUSER held after a cut, when that frame starts), the committed set enters a
+two-entry configuration queue and COMMIT_PENDING clears. Without a pending
+commit, the frame's start enters the previous frame's entry again. The entry
+belongs to the frame that starts. A COMMIT that the core carries out at or
+before the ``clk`` edge at which a frame starts (the edge that accepts its
+TUSER, unless the TUSER is held after a cut) counts for that frame; one carried
+out later counts for the next.
 
 The input stage, the writers and the cache control's arrival logic use the
 entry from the TUSER on. The coordinate generator, the gather units, the output
@@ -321,10 +330,12 @@ After a core reset the programmed set, the committed set and both queue entries
 hold the reset values, so the first frame needs no COMMIT.
 
 CTRL.HOLD lies outside the committed set and acts as soon as it is written.
-While HOLD is 1 the input stage, once it waits for a TUSER, keeps
+While HOLD is 1 the input stage, once it waits for a TUSER (after a core reset,
+after a frame, and while it drops pixels after a broken frame), keeps
 ``s_axis_tready`` low, so the frame in progress finishes and the next one is
-held. STATUS.IDLE is 1 while the input stage waits for a TUSER and the output
-side has sent every pixel of the frames it received.
+held. A TUSER that cuts a frame starts its frame also while HOLD is 1.
+STATUS.IDLE is 1 while the input stage waits for a TUSER and the output side
+has sent every pixel of the frames it received.
 
 The grid SRAMs are not initialised. Before a frame, software writes every
 point of every grid cell that the frame touches. The grid staging register is
@@ -447,7 +458,8 @@ broken by a TLAST error do not set it again. A pixel with TUSER always
 starts a new frame, and its TLAST is checked as that of the new frame's first
 pixel. A stripe closed by a TLAST error keeps the rows it has, and its frame
 counts as broken even if that was its last row. A missing TLAST on the frame's
-last pixel only sets ERROR.
+last pixel only sets ERROR, and the pixels dropped after that frame do not set
+it again.
 
 The input stage starts a frame only once the output side has started every
 earlier frame, so the two-entry configuration queue never overflows. A TUSER
@@ -489,10 +501,14 @@ While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low. After
 a core reset the input stage drops pixels until the next TUSER. An APB reset
 alone does not touch the input stage.
 
-The registers that drive SRAM pins, and every register that feeds them, take a
-reset that asserts on a ``clk`` edge (the output of a synchronizer without
-reset), so no SRAM pin changes inside the macro's hold window when ``rst_n``
-falls, and a grid word survives a core reset. The held address and data
+The registers at the SRAM pins, and every register on the grid write path,
+take a reset that asserts on a ``clk`` edge (the output of a synchronizer
+without reset), so no SRAM pin changes inside the macro's hold window when
+``rst_n`` falls, and a grid word survives a core reset. The line-cache writer's
+pixel history and pending second word take the asynchronous core reset. They
+reach the bank pins only through the word and write-buffer registers, which
+take the clock-edge reset, so the bank pins still change only on clock edges,
+and a core reset discards the line cache. The held address and data
 registers of the bridge, and the read data held in the core, have no reset, so
 an APB reset cannot change them while the core samples them. The bridge's read
 data register, which the core never samples, is cleared by an APB reset.
@@ -522,12 +538,13 @@ PSLVERR. Bench run ``crossing`` checks the bound on reads set up in the first
 answered with PSLVERR was set up 19.7 ns after the release.
 
 After ``apb_presetn`` rises the bridge leaves reset at the 4th ``apb_pclk``
-edge. Its synchronized acknowledge starts high and shows the core's
-acknowledge 3 edges later, so the first access is taken in the cycle after the
-7th ``apb_pclk`` edge. An access set up earlier waits with PREADY low. The
-abandoned request falls with ``apb_presetn``, and the core returns to idle with
-its acknowledge low within the 8 ``clk`` cycles (51.6 ns) given in the section
-on register access, long before the bridge samples it.
+edge. Its synchronized acknowledge starts high and its view of the core reset
+starts clear, and each shows the core 3 edges later, so the first access is
+taken in the cycle after the 7th ``apb_pclk`` edge. An access set up earlier
+waits with PREADY low. The abandoned request falls with ``apb_presetn``, and
+the core returns to idle with its acknowledge low within the 8 ``clk`` cycles
+(51.6 ns) given in the section on register access, long before the bridge
+samples it.
 
 A write cut off by a reset is carried out whole or not at all. With
 ``apb_presetn`` the request falls at once. A write whose request was high at a
@@ -553,7 +570,10 @@ Clocking
 --------
 
 ``clk`` (155 MHz) clocks the stream and the registers. ``apb_pclk`` (50 MHz,
-asynchronous) clocks only the bridge. Every APB output leaves ``apb_pclk``
+asynchronous) clocks only the bridge. Both clocks may run at any frequency up
+to the nominal one, in any phase relation; the cycle counts under Register
+access hold at the nominal clocks. ``apb_pclk`` may stop while no access is in
+progress. Every APB output leaves ``apb_pclk``
 registers, so its port budget is timed against ``apb_pclk``. Every SRAM
 clock pin is clocked about 0.8 ns ahead of the registers that drive and capture
 it, so the read path gains 0.8 ns and the paths into the macros give it up from
@@ -611,7 +631,8 @@ Every unit is one module in ``rtl/``. The shared types are in ``ldc_pkg``.
 Inside the block, ``rst_n`` of a module is the core reset after
 ``ldc_reset_sync`` (asserted asynchronously, released on a ``clk`` edge) and
 ``rst_edge_n`` is the clock-edge reset (asserted and released on a ``clk``
-edge) that the SRAM pin registers and their sources take.
+edge) that the SRAM pin registers and the grid write path take (section
+Resets).
 
 ====================  =======================================================
 module                contents
@@ -656,8 +677,10 @@ The boundaries between the groups of units are these signals.
 =========================  ======================================================
 signal                     meaning
 =========================  ======================================================
-``in_frame_start``         axis_in to regs: a TUSER pixel was accepted; ``cfg_in``
-                           is the new frame's entry from the next cycle
+``in_frame_start``         axis_in to regs: a frame starts, at the acceptance of
+                           its TUSER pixel, or for a TUSER held after a cut when
+                           that frame starts; ``cfg_in`` is the new frame's entry
+                           from the next cycle
 ``cfg_in``, ``cfg_out``    regs: the entries of the input frame and of the output
                            frame
 ``out_frame_avail``        regs to cache_ctrl: the input side has started a frame
