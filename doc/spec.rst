@@ -293,7 +293,24 @@ entries sustain one pixel per cycle.
 The coordinate generator runs ahead of the window into a coordinate FIFO of 16
 entries per plane and never sees the stall. It reads the grid SRAMs for the four
 points of a cell at the start of each stripe row and two new points each time
-``gx`` advances, so it needs 4 extra cycles per row and 2 per grid cell.
+``gx`` advances, so it needs 4 extra cycles per row and 2 per grid cell. It
+makes at most one coordinate a cycle, like the window, so its FIFO cannot make
+up these cycles: a steady stripe row of ``w`` pixels takes ``w + 4 + 2a``
+cycles, where ``a`` is the number of grid-cell advances in the row. The
+requirement of one pixel per cycle without bank conflicts is therefore not met:
+a row of 384 pixels that crosses three cell boundaries (grid step 120) takes 394
+cycles, 0.9746 pixel per cycle, and the last stripe of a 1920-column frame, 40
+pixels in the last grid cell, takes 44, 0.909.
+
+Forced writes stalled the window in no cycle of any bench run, among them the
+map at the displacement limit of run ``workload`` and the zigzag and shear maps
+of run ``counterexamples`` (``scripts/count_stalls.sh``, TAPS = 4). That no map
+within the limit ever forces a write is not proved. Where none is forced, a
+map's rate follows from the rows above and the setup of each stripe. The sustained figure of 0.8463 is that of run ``workload``: three
+frames of 200 x 48 in stripes 64 wide overlapping by 8 (the last 32 wide), grid
+steps 20 and 4, counted from the first output beat to the last; its rows take
+74 cycles in the stripes of 64 (three cell advances) and 38 in the stripe of 32
+(one).
 
 A grid register access (a read of either word of a grid point, or a write to
 its +4 word) takes the grid SRAM port for exactly one cycle. The three grid

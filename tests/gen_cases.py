@@ -45,7 +45,8 @@ RELEASE_LAG = 4
 # FRAME_HEIGHT's legal range ends here
 MAX_FRAME_HEIGHT = 2045
 
-# one pixel per cycle without bank conflicts, less margin for the coordinate generator
+# Floor of the identity run. The requirement is one pixel per cycle without bank conflicts;
+# the coordinate generator's 4 cycles a row and 2 a grid cell keep the block below it.
 IDENTITY_THROUGHPUT = 0.9
 
 # clk cycles from an access without waiting to its answer, with room to spare

@@ -47,7 +47,7 @@ another run.
 | DRC, LVS | clean | clean in both | signoff-13; rev2-signoff-04 |
 | sustained throughput, 3-pixel map | at least 0.8 pixel per cycle | 0.8463 (RTL and both final netlists) | both runs and own-throughput |
 | full 1920x1200 frame | at least 0.8 pixel per cycle | 0.9731 (RTL) | own-full-frame, both runs |
-| throughput without bank conflicts | one pixel per cycle | 0.9701 (RTL, coordinate generator's row and cell cycles included) | bench identity, both runs |
+| throughput without bank conflicts | one pixel per cycle | missed: 0.9701 (RTL); a steady stripe row of w pixels takes w + 4 + 2a cycles (see open items) | bench identity |
 | window to east output latency | at most 12 cycles | 10 cycles, checked by an RTL assertion | every bench run |
 | planned size | about 105,000 cells | 109,472 logic cells (TAPS = 4) | signoff-13 |
 | utilization, base outline | 58% | 57.6% of the final cells | signoff-13, own-utilization |
@@ -99,6 +99,17 @@ sign-off's proof leaves undecided; see the own checks in doc/).
 
 Open:
 
+- throughput without bank conflicts: the requirement of one pixel per cycle is
+  missed. The bench's identity run measures 0.9701 pixel per cycle, and a
+  steady stripe row of w pixels takes w + 4 + 2a cycles, where a is the number
+  of grid-cell advances in the row (0.9746 in a stripe of 384 columns at grid
+  step 120, 0.909 in the last stripe of 40 of a 1920-column frame). The
+  coordinate generator issues no coordinate while it reads the grid SRAMs for
+  the four points of a cell at each row start and two at each cell advance,
+  and its FIFO cannot make up these cycles because it too makes at most one
+  coordinate a cycle. The mend, reading the grid columns ahead of the walk,
+  changes the synthesized netlist and needs both revisions laid out again; the
+  row `throughput.conflict_free` in `signoff/pending` holds the figure;
 - mutants: 23 of 30 caught (bar 26) in both runs. Six survivors change no
   output, proved by `make own-mutants` where the check's own proof stays
   undecided under a fixed CPU limit that its patience does not raise, hence a
