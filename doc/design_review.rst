@@ -4,9 +4,8 @@ COLYTON-LDC design review
 The plan of COLYTON-LDC was reviewed twice against its requirements before
 design work, by working concrete cases through it. Every finding of the first
 two tables changed the plan or the specification. Finding 16 was added after
-RTL freeze, the third table holds the review of its change, the fourth what the
-sign-off runs showed, and the last the review of the change that brought the
-output to one pixel per cycle. The last column names the bench run, model or
+RTL freeze, the third table holds the review of its change, and the last table
+what the sign-off runs showed. The last column names the bench run, model or
 layout run that shows the fix. For the high findings of function it also names
 the fault that sign-off's faults check plants in a copy of the RTL, which that
 bench run must fail.
@@ -461,83 +460,3 @@ them that changed the RTL.
        same database (pass, 0.354 ns), on edited copies (fails, own checks in
        doc/), and in runs signoff-13 and rev2-signoff-04 (pass, 0.495 and
        0.537 ns)
-
-Review of the grid reader and the row loop
-------------------------------------------
-
-The grid reader, the column stores, the coordinate FIFO of 10 entries and the
-row loop's timing (section Pipeline and Row start and release) were reviewed by
-a reader who had no part in them and was given only the requirements and the
-specification. Each finding was then worked through the RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 30 8 30 28
-
-   * - no.
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - 35
-     - A column store entry is freed when the pixel that takes its column is
-       emitted, but the column shift reads it 5 cycles later. With STRIPE_WIDTH
-       18, overlap 7, FRAME_WIDTH 29 and GRID_STEP_X 4, stripe 1 has one-pixel
-       cells at both ends, and the reader's next top read lands 1 cycle after
-       the emission. The plan did not say when the store is written.
-     - medium
-     - Not a fault of the design. A top read writes nothing to the store, and
-       a column is written once, 7 cycles after its bottom read, so a freed
-       entry is written again 9 cycles after the emission at the earliest,
-       after the shift. Now stated in the specification (Pipeline).
-     - every bench run (each output pixel against the model), run
-       ``grid_access_timing`` with that geometry, and ``model/reader_model.py``
-   * - 36
-     - The walk waits at every stripe start for the stripe's setup and first
-       grid columns, so the first row of a stripe after a frame's first leaves
-       later than the stated 13 edges, and the output is below one pixel per
-       cycle across a stripe change.
-     - medium
-     - The specification excludes those rows from the 13-edge statement and
-       states one pixel per cycle for steady stripe rows, and the setup wait
-       at each stripe start. Setting up the next stripe during the last row of
-       the current one was not done: it needs a second copy of the setup
-       registers in a base outline whose planned utilization is near 59%.
-     - bench runs ``one_per_cycle`` (1.0000 within one stripe) and
-       ``identity`` (0.9941 over two frames of two stripes)
-   * - 37
-     - A row counted as arrived when its last pixel is accepted could be read
-       before its words reach the banks: a padded row closed at once, or a
-       stripe of at most 6 rows whose row 0 reads row ``R - 1``. The margin
-       for open stripes had become ``w + 1``, not ``w + 2``.
-     - medium
-     - Not a fault of the change. A padded row is counted when its last pad
-       pixel enters the writer, and the rows that read a stripe's last row
-       start on the stripe's closure, two cycles after that row's last pixel,
-       as before. The specification now gives ``w + 1`` for open stripes and
-       states the stripe end case, which the gather model covers.
-     - bench runs ``malformed`` and ``counterexamples`` (padded rows, stripes
-       closed early), the assertion ``read_before_write`` of ``ldc_gather``,
-       and the gather model
-   * - 38
-     - A flush that empties only the coordinate FIFOs would carry the
-       coordinates, grid reads and stored columns in flight into the next
-       frame.
-     - medium
-     - Not a fault of the design: ``out_frame_flush`` also clears the pixels
-       and reads in flight, the column stores and the reader's position, and
-       returns the credits. Now stated in the specification (units and their
-       boundaries).
-     - bench runs ``malformed`` and ``counterexamples`` (frames cut by TUSER
-       while the window streams)
-   * - 39
-     - If the walk could spend a returned credit only a cycle after the pop,
-       the loop would take 11 cycles and 10 entries would give 0.909 pixel per
-       cycle.
-     - low
-     - The specification states the loop: a pixel emitted in cycle ``e``
-       reaches the head at edge ``e + 9`` and its credit can be spent in cycle
-       ``e + 10``.
-     - run ``one_per_cycle``; a copy of the RTL with 9 credits fails the
-       bench with gaps inside stripe rows, and 10 pass
-

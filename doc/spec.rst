@@ -223,36 +223,22 @@ applies two rules.
 
 Input row ``n`` may be written only when row ``n - 12`` has been released. In a
 steady stripe the cache therefore holds rows ``y - 4`` to ``y + 7``, and input
-and output each advance one row at a time. Input row ``y + 8`` can start only
-after output row ``y`` has left the window, and output row ``y + 2`` only after
-input row ``y + 8`` has arrived, while output row ``y + 1`` fills the time
-between. When both sides run at one pixel per cycle this loop leaves no cycle
-to spare, so neither rule may add a cycle of its own. The input stage judges
-the slot rule on the release count of the next cycle, so that its ready
-register rises at the edge that counts the release, and the row start rule
-counts a row from the cycle in which its last pixel is accepted. Every word is
-in its bank within 11 cycles of the acceptance of its last pixel (six cycles of
-waiting in the write buffer, the pixel and word registers, and the second word
-at a row's end). In an open stripe the first output row that reads an input row
-starts at least ``w + 1`` cycles after that row has arrived, and every stripe
-is at least 16 columns wide, so the rows that an output row reads are complete
-in the cache when it starts. At a stripe's end the output rows that read its
-last row start once the stripe is closed, which the cache control sees two
-cycles after the cycle that accepts the row's last pixel, and they can read
-that row's last words while these are still on their way to the banks. The
-gather model covers this case (section Models).
+and output each advance one row at a time. Every word is in its bank within 11
+cycles of the acceptance of its last pixel (six cycles of waiting in the write
+buffer, the pixel and word registers, and the second word at a row's end). The
+first output row that reads an input row starts at least ``w + 2`` cycles after
+that row has arrived, and every stripe is at least 16 columns wide, so the rows
+that an output row reads are complete in the cache when it starts.
 
 A row's taps are mapped once input row ``y + 6`` has arrived or the stripe is
 closed, because the clamp at ``R - 1`` is final only then. The window issues
 the row's first pixel once row ``min(y + 6, R - 1)`` has arrived, and a row is
 counted as released in the cycle in which its last pixel enters the window
 address register. When the window waits for it, the first pixel of output row
-``y`` is transferred on ``m_axis`` at the 13th ``clk`` edge after the edge that
+``y`` is transferred on ``m_axis`` at the 14th ``clk`` edge after the edge that
 accepted the last pixel of row ``min(y + 6, R - 1)`` (with TAPS = 4, 3 and 2,
-and ``m_axis_tready`` high). At the start of a stripe other than a frame's
-first, the window can instead wait for the coordinate generator's setup of the
-stripe and its first grid reads, and after a stripe closed by malformed input
-the row may also come later.
+and ``m_axis_tready`` high); after a stripe closed by malformed input it may
+come later.
 
 Write buffer, held words and the stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,59 +282,35 @@ edge   register and the logic in front of it
 =====  =====================================================================
 
 The SRAM samples the window address at its own clock edge, about 0.8 ns before
-edge 1, and its data is captured at edge 2. Stages after the window never
-stall. They carry a valid bit, and the east output register loads each pixel
-exactly 10 cycles after the window address register, against the limit of 12.
-Back pressure from ``m_axis_tready`` stops only the window counters, through
-credits. The output FIFO has 16 entries and the window starts a pixel only
-while it holds a credit. A credit returns when the FIFO hands a pixel to the
-port. The round trip of a credit is 13 cycles, so 16 entries sustain one pixel
-per cycle.
+edge 1, and its data is captured at edge 2. Stages after the window never stall.
+They carry a valid bit, and the east output register loads each pixel exactly
+10 cycles after the window address register, against the limit of 12. Back pressure from ``m_axis_tready`` stops only the
+window counters, through credits. The output FIFO has 16 entries and the window
+starts a pixel only while it holds a credit. A credit returns when the FIFO
+hands a pixel to the port. The round trip of a credit is 13 cycles, so 16
+entries sustain one pixel per cycle.
 
-The coordinate generator runs ahead of the window into a coordinate FIFO per
-plane and never sees the stall. The FIFO holds 10 entries (a head register and
-9 behind it). A pixel emitted in cycle ``e`` reaches the head at edge ``e +
-9``, the window pops it in that cycle at the earliest, and the walk can spend
-the returned credit in cycle ``e + 10``, so 10 credits sustain one pixel per
-cycle and 9 do not.
-
-The generator's grid reader reads the grid columns of each stripe row in order,
-ahead of the walk: the top point and then the bottom point of every column from
-the left column of the row's first cell to the right column of its last, one
-SRAM read a cycle. Each plane interpolates a column along y and writes it once
-into a column store of 4 entries, 7 cycles after the column's bottom read. It
-stays there until the pixel that brings it into use, which takes two columns at
-the start of a row and one at each advance of ``gx``, shifts it into the cell's
-left and right registers. The shift reads the store 5 cycles after the pixel is
-emitted. A column holds its store entry from its top read until that pixel is
-emitted, and the walk emits a pixel only once the columns it brings into use
-have had their bottom read at least two cycles before. An entry freed by an
-emitted pixel is therefore written again no earlier than 9 cycles after the
-emission, after the shift has read it, and the shift finds each column it needs
-already written.
-
-A row with ``a`` cell advances needs ``2(a + 2)`` reads. With grid steps of at
-least 4 and rows of at least 16 pixels this is at most the row's width, and 4
-store entries cover the reads' latency. A cycle model of the reader and the
-walk (``model/reader_model.py``) finds no row that takes more than its width in
-cycles after a stripe's first row, for grid steps of 4 to 40, stripes of 16 to
-130 columns and every offset of the first cell, near the first grid column and
-near the last. With 3 entries it finds 93 slower rows among steps 4 to 12 and
-widths 16 to 40. The walk waits at the start of each stripe, for the stripe's
-setup and its first columns. Without bank conflicts and with the input
-presented in every cycle, a steady stripe row of ``w`` pixels therefore takes
-``w`` cycles. Bench run ``one_per_cycle`` holds the output to one pixel per
-cycle, from its first pixel to its last, over a frame of 64 x 48 in one stripe
-with grid steps 5 and 4.
+The coordinate generator runs ahead of the window into a coordinate FIFO of 16
+entries per plane and never sees the stall. It reads the grid SRAMs for the four
+points of a cell at the start of each stripe row and two new points each time
+``gx`` advances, so it needs 4 extra cycles per row and 2 per grid cell. It
+makes at most one coordinate a cycle, like the window, so its FIFO cannot make
+up these cycles: a steady stripe row of ``w`` pixels takes ``w + 4 + 2a``
+cycles, where ``a`` is the number of grid-cell advances in the row. The
+requirement of one pixel per cycle without bank conflicts is therefore not met:
+a row of 384 pixels that crosses three cell boundaries (grid step 120) takes 394
+cycles, 0.9746 pixel per cycle, and the last stripe of a 1920-column frame, 40
+pixels in the last grid cell, takes 44, 0.909.
 
 Forced writes stalled the window in no cycle of any bench run, among them the
 map at the displacement limit of run ``workload`` and the zigzag and shear maps
 of run ``counterexamples`` (``scripts/count_stalls.sh``, TAPS = 4). That no map
-within the limit ever forces a write is not proved. Where none is forced, the
-rate of a map is one pixel per cycle within its stripes, less the setup of each
-stripe. The sustained figure is that of run ``workload``: three frames of 200 x
-48 in stripes 64 wide overlapping by 8 (the last 32 wide), grid steps 20 and 4,
-counted from the first output beat to the last.
+within the limit ever forces a write is not proved. Where none is forced, a
+map's rate follows from the rows above and the setup of each stripe. The sustained figure of 0.8463 is that of run ``workload``: three
+frames of 200 x 48 in stripes 64 wide overlapping by 8 (the last 32 wide), grid
+steps 20 and 4, counted from the first output beat to the last; its rows take
+74 cycles in the stripes of 64 (three cell advances) and 38 in the stripe of 32
+(one).
 
 A grid register access (a read of either word of a grid point, or a write to
 its +4 word) takes the grid SRAM port for exactly one cycle. The three grid
@@ -708,9 +670,8 @@ module                contents
                       buffer, held-word tracking, bank pins
 ``ldc_tap_select``    one per plane, pin registers, multiplexers, edge clamp
 ``ldc_filter``        one per plane, separable filter, gain, round and clamp
-``ldc_coord``         position counters, grid reader, radial term, grid
-                      interpolation and column stores, clamp, the three
-                      coordinate FIFOs
+``ldc_coord``         position counters, radial term, grid reads and
+                      interpolation, clamp, the three coordinate FIFOs
 ``ldc_axis_out``      east output register, 16-entry FIFO, credits, master
 ``ldc_sram_256x64``   line-cache macro with its ties
 ``ldc_sram_256x48``   grid macro with its ties
@@ -745,10 +706,8 @@ signal                     meaning
                            its next frame; ``cfg_out`` is that frame's entry from
                            the next cycle, when the coordinate generator starts
 ``out_frame_flush``        cache_ctrl to coord: the window has ended a broken
-                           frame early; the coordinate FIFOs, the pixels and grid
-                           reads in flight and the column stores are emptied, the
-                           credits return, and the generator waits for
-                           ``out_frame_start``
+                           frame early; the coordinate FIFOs are emptied and the
+                           generator waits for ``out_frame_start``
 ``coord_valid[p]``,        coord to gather: the head of plane ``p``'s coordinate
 ``coord_data[p]``,         FIFO, popped by ``coord_pop[p]``; the three FIFOs fill
 ``coord_pop[p]``           and empty together

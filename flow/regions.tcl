@@ -2,12 +2,8 @@ source [file join [file dirname [info script]] floorplan.tcl]
 
 # Zones in the order in which their patterns are tried, a zone may come more than
 # once. Registers wired straight to an SRAM pin go to that SRAM's channel first.
-# The planes' column stores go to the west column, beside the coordinate channel's
-# west end: in the channel they raised its density to 94% in the second revision,
-# which detailed routing could not clear.
 proc regions_rules {} {
   return {
-    west  {u_coord.g_plane*.u_plane.store_*}
     r     {u_tap_r.* u_filter_r.*}
     g     {u_tap_g.* u_filter_g.*}
     b     {u_tap_b.* u_filter_b.*}

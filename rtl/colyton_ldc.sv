@@ -140,8 +140,7 @@ module colyton_ldc #(
   logic pixel_row_end;
   logic [3:0] pixel_slot;
   logic [11:0] pixel_row;
-  logic [11:0] rows_released_next;
-  logic row_arrive;
+  logic [11:0] rows_released;
   logic frame_room;
   logic record_room;
   logic row_done;
@@ -163,11 +162,10 @@ module colyton_ldc #(
     .in_frame_start(in_frame_start),
     .in_idle(in_idle),
     .error_pulse(error_pulse),
-    .rows_released_next(rows_released_next),
+    .rows_released(rows_released),
     .frame_room(frame_room),
     .record_room(record_room),
     .row_done(row_done),
-    .row_arrive(row_arrive),
     .stripe_close(stripe_close),
     .stripe_rows(stripe_rows),
     .stripe_frame_end(stripe_frame_end),
@@ -268,13 +266,12 @@ module colyton_ldc #(
     .out_idle(out_idle),
     .in_frame_start(in_frame_start),
     .row_done(row_done),
-    .row_arrive(row_arrive),
     .stripe_close(stripe_close),
     .stripe_rows(stripe_rows),
     .stripe_frame_end(stripe_frame_end),
     .pixel_valid(pixel_valid),
     .pixel_row(pixel_row),
-    .rows_released_next(rows_released_next),
+    .rows_released(rows_released),
     .frame_room(frame_room),
     .record_room(record_room),
     .ticket_valid(ticket_valid),

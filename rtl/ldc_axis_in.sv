@@ -12,11 +12,10 @@ module ldc_axis_in (
   output logic          in_frame_start,
   output logic          in_idle,
   output logic          error_pulse,
-  input  logic [11:0]   rows_released_next,
+  input  logic [11:0]   rows_released,
   input  logic          frame_room,
   input  logic          record_room,
   output logic          row_done,
-  output logic          row_arrive,
   output logic          stripe_close,
   output logic [10:0]   stripe_rows,
   output logic          stripe_frame_end,
@@ -90,7 +89,6 @@ module ldc_axis_in (
   // handshake
   assign s_axis_tready = ready & ~((mode == MODE_WAIT) & hold);
   assign accept = s_axis_tvalid & s_axis_tready;
-  assign row_arrive = row_complete;
   assign last_column = (column == width - 9'd1);
   assign in_idle = (mode == MODE_WAIT);
 
@@ -113,9 +111,8 @@ module ldc_axis_in (
   end
 
   // slot of the next row
-  // A row may enter the cache once the row twelve before it is released. The release count
-  // of the next cycle is judged, since ready is a register.
-  assign rows_ahead = row_count - rows_released_next;
+  // A row may enter the cache once the row twelve before it is released.
+  assign rows_ahead = row_count - rows_released;
   assign row_ok = row_complete ? (rows_ahead < 12'd11) : (rows_ahead < 12'd12);
 
   // position and marker checks

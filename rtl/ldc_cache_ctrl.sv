@@ -9,13 +9,12 @@ module ldc_cache_ctrl (
   output logic          out_idle,
   input  logic          in_frame_start,
   input  logic          row_done,
-  input  logic          row_arrive,
   input  logic          stripe_close,
   input  logic [10:0]   stripe_rows,
   input  logic          stripe_frame_end,
   input  logic          pixel_valid,
   input  logic [11:0]   pixel_row,
-  output logic [11:0]   rows_released_next,
+  output logic [11:0]   rows_released,
   output logic          frame_room,
   output logic          record_room,
   output logic          ticket_valid,
@@ -74,7 +73,6 @@ module ldc_cache_ctrl (
   logic [10:0] rows_below;
   logic        stripe_done;
   logic        full_frame;
-  logic [11:0] rows_released;
 
   // decode permission and window start
   logic [10:0] next_row;
@@ -98,32 +96,16 @@ module ldc_cache_ctrl (
   // decode permission and row start rule
   // A row may be decoded once its clamp at R - 1 is final, which an open stripe guarantees with
   // six rows beyond it. The window starts the row only once the seventh row has arrived, counting
-  // a row whose last pixel is taken in this cycle (row_arrive) or was taken in the last one
-  // (row_done), before rows_present counts it. Rows are at least 16 pixels long, so the two are
-  // never one row each.
+  // a row whose last pixel was accepted in this cycle.
   always_comb begin
     if (closed) begin
       row_permitted = (next_row < closed_rows);
       start_permitted = (start_row < closed_rows);
     end else begin
       row_permitted = (rows_present >= next_target);
-      start_permitted = (row_done | row_arrive) ? (rows_present >= start_early) : (rows_present >= start_target);
+      start_permitted = row_done ? (rows_present >= start_early) : (rows_present >= start_target);
     end
     rows_below = closed_rows - 11'd1 - next_row;
-  end
-
-  // release count of the next cycle
-  // The input stage judges its slot rule on it, so that its ready register rises at the edge at
-  // which the release is counted, and the row's first pixel is taken in the cycle after.
-  always_comb begin
-    rows_released_next = rows_released;
-    if (state == OUT_RUN) begin
-      if (row_leave & (rows_left >= 11'd3)) begin
-        rows_released_next = stripe_base + {1'b0, rows_left} - 12'd3;
-      end
-    end else if (state == OUT_END) begin
-      rows_released_next = stripe_base + {1'b0, closed_rows};
-    end
   end
 
   // frames and arrivals
@@ -261,8 +243,10 @@ module ldc_cache_ctrl (
           // Rows up to y - 4 are free once output row y has left the window.
           if (row_leave) begin
             rows_left <= rows_left + 11'd1;
+            if (rows_left >= 11'd3) begin
+              rows_released <= stripe_base + {1'b0, rows_left} - 12'd3;
+            end
           end
-          rows_released <= rows_released_next;
 
           if (stripe_done & ~ticket_valid) begin
             state <= OUT_END;
@@ -271,7 +255,7 @@ module ldc_cache_ctrl (
 
         // the last row has left, so every row of the stripe is free
         OUT_END: begin
-          rows_released <= rows_released_next;
+          rows_released <= stripe_base + {1'b0, closed_rows};
           stripe_base <= stripe_base + {1'b0, closed_rows};
           stripe_first <= 1'b0;
           if (closed_frame_end | stripe_last) begin

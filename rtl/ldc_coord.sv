@@ -21,16 +21,12 @@ module ldc_coord #(
 );
 
   localparam int PLANES = ldc_pkg::PLANES;
-  // The coordinate FIFO is the head register and the store behind it. Its 10 entries are the
-  // 10 cycles from an emitted pixel to the window's pop that returns its credit.
-  localparam int FIFO_DEPTH = 10;
-  localparam int STORE_DEPTH = FIFO_DEPTH - 1;
-  // grid columns that the reader may hold ahead of the walk, read or stored in the planes
-  localparam int COLUMN_DEPTH = 4;
+  localparam int FIFO_DEPTH = 16;
 
   typedef enum logic [1:0] {
     WALK_IDLE,
     WALK_SETUP,
+    WALK_READ,
     WALK_RUN
   } walk_state_t;
 
@@ -52,8 +48,6 @@ module ldc_coord #(
   logic [3:0] first_cell;
   logic [10:0] first_offset;
   logic [16:0] first_scale;
-  logic [4:0] last_cell;
-  logic [11:0] last_offset;
   logic [3:0] multiply_count;
   logic [15:0] multiply_operand;
   logic [10:0] multiply_bits;
@@ -67,7 +61,11 @@ module ldc_coord #(
   logic [10:0] row;
   logic signed [11:0] dy;
   logic [21:0] dy_square;
-  logic [1:0] column_need;
+  logic [3:0] cell_row;
+  logic [7:0] row_offset;
+  logic [16:0] row_scale;
+  logic [7:0] row_base;
+  logic [1:0] read_index;
   logic [4:0] credits_used;
   logic [8:1] token_valid;
   logic [3:0] write_pointer;
@@ -91,19 +89,6 @@ module ldc_coord #(
   assign center_offset = signed'({1'b0, stripe_column[10:0]}) - signed'({1'b0, cfg.center_x});
   assign center_distance = center_offset[11] ? 11'(-center_offset) : center_offset[10:0];
 
-  // grid reader state
-  logic reader_active;
-  logic reader_bottom;
-  logic [4:0] reader_column;
-  logic [10:0] reader_row;
-  logic [3:0] cell_row;
-  logic [7:0] row_offset;
-  logic [16:0] row_scale;
-  logic [7:0] row_base;
-  logic [2:0] columns_reserved;
-  logic [2:0] columns_ready;
-  logic [2:1] column_issued;
-
   // walker events
   logic access_start;
   logic credit_available;
@@ -113,31 +98,24 @@ module ldc_coord #(
   logic row_start;
   logic cell_end;
   logic row_cell_end;
-  logic read_want;
   logic read_issue;
-  logic reader_row_end;
   logic multiply_done;
   logic setup_done;
   logic cell_search;
-  logic last_search;
   logic [16:0] scale_result;
   logic [16:0] restore_scale;
 
-  // a pixel waits for the grid columns it brings into use
-  assign credit_available = credits_used < 5'(FIFO_DEPTH);
-  assign emit = walk_state == WALK_RUN && credit_available && columns_ready >= {1'b0, column_need};
+  assign credit_available = !credits_used[4];
+  assign emit = walk_state == WALK_RUN && credit_available;
   assign row_end = column == last_column;
   assign stripe_end = row_end && row == cfg.frame_height - 11'd1;
   assign cell_end = cell_column != 4'd15 && {1'b0, column_offset} + 9'd1 == {1'b0, cfg.grid_step_x};
   assign row_cell_end = cell_row != 4'd11 && {1'b0, row_offset} + 9'd1 == {1'b0, cfg.grid_step_y};
-  assign read_want = reader_active && (reader_bottom || columns_reserved != 3'(COLUMN_DEPTH));
-  assign read_issue = read_want && !access_start;
-  assign reader_row_end = reader_bottom && reader_column == last_cell + 5'd1;
+  assign read_issue = walk_state == WALK_READ && !access_start;
   assign multiply_done = multiply_count == 4'd0;
   assign setup_done = walk_state == WALK_SETUP && setup_phase == SETUP_SCALE && multiply_done;
   assign row_start = setup_done || (emit && row_end && !stripe_end);
   assign cell_search = setup_phase != SETUP_STRIPE && first_cell != 4'd15 && first_offset >= {3'd0, cfg.grid_step_x};
-  assign last_search = setup_phase != SETUP_STRIPE && last_cell != 5'd15 && last_offset >= {4'd0, cfg.grid_step_x};
   assign scale_result = multiply_sum[26:16] != '0 ? 17'h10000 : multiply_sum[16:0];
   assign restore_scale = setup_done ? scale_result : first_scale;
 
@@ -147,6 +125,7 @@ module ldc_coord #(
       walk_state <= WALK_IDLE;
       setup_phase <= SETUP_STRIPE;
       stripe_column <= '0;
+      read_index <= '0;
     end else if (frame_start) begin
       walk_state <= WALK_SETUP;
       setup_phase <= SETUP_STRIPE;
@@ -176,16 +155,31 @@ module ldc_coord #(
             end
             default: begin
               if (multiply_done) begin
-                walk_state <= WALK_RUN;
+                walk_state <= WALK_READ;
+                read_index <= 2'd0;
               end
             end
           endcase
+        end
+        WALK_READ: begin
+          if (read_issue) begin
+            read_index <= read_index + 2'd1;
+            if (read_index == 2'd3) begin
+              walk_state <= WALK_RUN;
+            end
+          end
         end
         WALK_RUN: begin
           if (emit && stripe_end) begin
             stripe_column <= stripe_column + {3'd0, stride[8:0]};
             setup_phase <= SETUP_STRIPE;
             walk_state <= stride_valid ? WALK_SETUP : WALK_IDLE;
+          end else if (emit && row_end) begin
+            read_index <= 2'd0;
+            walk_state <= WALK_READ;
+          end else if (emit && cell_end) begin
+            read_index <= 2'd2;
+            walk_state <= WALK_READ;
           end
         end
         default: begin
@@ -206,8 +200,6 @@ module ldc_coord #(
       first_cell <= '0;
       first_offset <= '0;
       first_scale <= '0;
-      last_cell <= '0;
-      last_offset <= '0;
       multiply_count <= '0;
       multiply_operand <= '0;
       multiply_bits <= '0;
@@ -217,8 +209,6 @@ module ldc_coord #(
       first_dx <= center_offset;
       first_cell <= '0;
       first_offset <= stripe_column[10:0];
-      last_cell <= '0;
-      last_offset <= stripe_column + {3'd0, stripe_columns} - 12'd1;
       multiply_count <= 4'd11;
       multiply_operand <= {5'd0, center_distance};
       multiply_bits <= center_distance;
@@ -249,10 +239,6 @@ module ldc_coord #(
       if (cell_search) begin
         first_cell <= first_cell + 4'd1;
         first_offset <= first_offset - {3'd0, cfg.grid_step_x};
-      end
-      if (last_search) begin
-        last_cell <= last_cell + 5'd1;
-        last_offset <= last_offset - {4'd0, cfg.grid_step_x};
       end
     end
   end
@@ -294,94 +280,31 @@ module ldc_coord #(
       row <= '0;
       dy <= '0;
       dy_square <= '0;
+      cell_row <= '0;
+      row_offset <= '0;
+      row_scale <= '0;
+      row_base <= '0;
     end else if (walk_state == WALK_SETUP && setup_phase == SETUP_STRIPE) begin
       row <= '0;
       dy <= -signed'({1'b0, cfg.center_y});
+      cell_row <= '0;
+      row_offset <= '0;
+      row_scale <= '0;
+      row_base <= '0;
     end else if (walk_state == WALK_SETUP && setup_phase == SETUP_SQUARE_Y && multiply_done) begin
       dy_square <= multiply_sum[21:0];
     end else if (emit && row_end && !stripe_end) begin
       row <= row + 11'd1;
       dy <= dy + 12'sd1;
       dy_square <= dy_square + 22'(signed'({dy, 1'b1}));
-    end
-  end
-
-  // columns that the next pixel brings into use
-  always_ff @(posedge clk) begin
-    if (!rst_edge_n) begin
-      column_need <= 2'd2;
-    end else if (frame_start || frame_flush || setup_done) begin
-      column_need <= 2'd2;
-    end else if (emit) begin
-      if (row_end) begin
-        column_need <= 2'd2;
-      end else if (cell_end) begin
-        column_need <= 2'd1;
-      end else begin
-        column_need <= 2'd0;
-      end
-    end
-  end
-
-  // grid reader
-  // A column holds its store entry from its top read until the pixel that uses it is emitted.
-  // It counts as ready two cycles after its bottom read, when the plane's store will have it
-  // by the time that pixel's column shift reads it.
-  always_ff @(posedge clk) begin
-    if (!rst_edge_n) begin
-      reader_active <= 1'b0;
-      reader_bottom <= 1'b0;
-      reader_column <= '0;
-      reader_row <= '0;
-      cell_row <= '0;
-      row_offset <= '0;
-      row_scale <= '0;
-      row_base <= '0;
-      columns_reserved <= '0;
-      columns_ready <= '0;
-      column_issued <= '0;
-    end else if (frame_start || frame_flush) begin
-      reader_active <= 1'b0;
-      reader_bottom <= 1'b0;
-      columns_reserved <= '0;
-      columns_ready <= '0;
-      column_issued <= '0;
-    end else begin
-      column_issued <= {column_issued[1], read_issue && reader_bottom};
-      columns_reserved <= columns_reserved + {2'd0, read_issue && !reader_bottom} - (emit ? {1'b0, column_need} : 3'd0);
-      columns_ready <= columns_ready + {2'd0, column_issued[2]} - (emit ? {1'b0, column_need} : 3'd0);
-      if (walk_state == WALK_SETUP && setup_phase == SETUP_STRIPE) begin
-        reader_active <= 1'b0;
-        reader_bottom <= 1'b0;
-        reader_row <= '0;
-        cell_row <= '0;
+      if (row_cell_end) begin
+        cell_row <= cell_row + 4'd1;
         row_offset <= '0;
         row_scale <= '0;
-        row_base <= '0;
-      end else if (setup_done) begin
-        reader_active <= 1'b1;
-        reader_bottom <= 1'b0;
-        reader_column <= {1'b0, first_cell};
-      end else if (read_issue) begin
-        reader_bottom <= !reader_bottom;
-        if (reader_row_end) begin
-          reader_column <= {1'b0, first_cell};
-          reader_row <= reader_row + 11'd1;
-          if (reader_row == cfg.frame_height - 11'd1) begin
-            reader_active <= 1'b0;
-          end
-          if (row_cell_end) begin
-            cell_row <= cell_row + 4'd1;
-            row_offset <= '0;
-            row_scale <= '0;
-            row_base <= row_base + 8'd17;
-          end else begin
-            row_offset <= row_offset + 8'd1;
-            row_scale <= row_scale[16] ? row_scale : row_scale + {1'b0, cfg.grid_recip_y};
-          end
-        end else if (reader_bottom) begin
-          reader_column <= reader_column + 5'd1;
-        end
+        row_base <= row_base + 8'd17;
+      end else begin
+        row_offset <= row_offset + 8'd1;
+        row_scale <= row_scale[16] ? row_scale : row_scale + {1'b0, cfg.grid_recip_y};
       end
     end
   end
@@ -419,7 +342,7 @@ module ldc_coord #(
   logic [7:0] read_address;
 
   assign plane_select = 3'(4'b0001 << grid_plane);
-  assign read_address = row_base + {3'd0, reader_column} + (reader_bottom ? 8'd17 : 8'd0);
+  assign read_address = row_base + {4'd0, cell_column} + {7'd0, read_index[1]} + (read_index[0] ? 8'd17 : 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_edge_n) begin
@@ -525,12 +448,9 @@ module ldc_coord #(
       tag_weight <= '0;
       column_valid <= '0;
       column_weight <= '0;
-    end else if (frame_start || frame_flush) begin
-      tag_valid <= '0;
-      column_valid <= '0;
     end else begin
       tag_valid <= {tag_valid[2:1], read_issue};
-      tag_bottom <= {tag_bottom[2:1], reader_bottom};
+      tag_bottom <= {tag_bottom[2:1], read_index[0]};
       tag_weight <= {tag_weight[2:1], weight_y};
       column_valid <= {column_valid[2:1], tag_valid[3] && tag_bottom[3]};
       column_weight <= tag_weight[3];
@@ -549,8 +469,6 @@ module ldc_coord #(
   logic [5:1][8:0] token_weight_x;
   logic [7:1][8:0] token_column;
   logic [7:1][10:0] token_row;
-  logic [4:1][1:0] token_shift;
-  logic column_clear;
 
   assign radius_square = {1'b0, dx_square} + {1'b0, dy_square};
   assign rho_next = radius_square[22] ? 18'h3ffff : radius_square[21:4];
@@ -577,38 +495,18 @@ module ldc_coord #(
     end
   end
 
-  // column shifts
-  // The planes take them one stage ahead of the pixel's weight, so that the cell's columns are
-  // in place when the pixel's x interpolation starts.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      token_shift <= '0;
-      column_clear <= 1'b0;
-    end else if (frame_start || frame_flush) begin
-      token_shift <= '0;
-      column_clear <= 1'b1;
-    end else begin
-      token_shift <= {token_shift[3:1], emit ? column_need : 2'd0};
-      column_clear <= 1'b0;
-    end
-  end
-
   // planes
   // Each plane registers these operands once more, so the taps are one stage short.
   ldc_pkg::coord_t [PLANES-1:0] plane_coord;
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane
-    ldc_coord_plane #(
-      .COLUMN_DEPTH(COLUMN_DEPTH)
-    ) u_plane (
+    ldc_coord_plane u_plane (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .grid_word(grid_capture[plane]),
       .top_load(tag_valid[3] && !tag_bottom[3]),
-      .column_push(column_valid[3]),
-      .column_shift(token_shift[4]),
-      .column_clear(column_clear),
+      .column_shift(column_valid[3]),
       .weight_y(column_weight),
       .weight_x(token_weight_x[5]),
       .rho(token_rho[3]),
@@ -661,12 +559,8 @@ module ldc_coord #(
     end else begin
       token_valid <= {token_valid[7:1], emit};
       credits_used <= credits_used + {4'd0, emit} - {4'd0, pop};
-      if (store_write) begin
-        write_pointer <= (write_pointer == 4'(STORE_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
-      end
-      if (store_read) begin
-        read_pointer <= (read_pointer == 4'(STORE_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
-      end
+      write_pointer <= write_pointer + {3'd0, store_write};
+      read_pointer <= read_pointer + {3'd0, store_read};
       fifo_count <= fifo_count + {4'd0, store_write} - {4'd0, store_read};
       if (head_load) begin
         head_valid <= push || !store_empty;
@@ -675,9 +569,9 @@ module ldc_coord #(
   end
 
   // coordinate fifos, one entry for all three planes
-  ldc_pkg::coord_t [PLANES-1:0] fifo_entry [STORE_DEPTH];
+  ldc_pkg::coord_t [PLANES-1:0] fifo_entry [FIFO_DEPTH];
 
-  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
     logic entry_clk;
     ldc_pkg::coord_t [PLANES-1:0] stored;
 
@@ -720,9 +614,6 @@ module ldc_coord #(
 
   assign coord_valid = {PLANES{head_valid}};
   assign coord_data = head;
-
-  // the store never overflows
-  assert property (@(posedge clk) disable iff (rst_edge_n !== 1'b1) !(store_write && !store_read && fifo_count == 5'(STORE_DEPTH)));
 
   // the gathers pop in lockstep
   assert property (@(posedge clk) disable iff (rst_edge_n !== 1'b1) coord_pop == {PLANES{coord_pop[0]}});

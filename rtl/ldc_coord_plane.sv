@@ -1,14 +1,10 @@
-module ldc_coord_plane #(
-  parameter int COLUMN_DEPTH = 4
-) (
+module ldc_coord_plane (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic [47:0]         grid_word,
   input  logic                top_load,
-  input  logic                column_push,
-  input  logic [1:0]          column_shift,
-  input  logic                column_clear,
+  input  logic                column_shift,
   input  logic [8:0]          weight_y,
   input  logic [8:0]          weight_x,
   input  logic [17:0]         rho,
@@ -55,8 +51,6 @@ module ldc_coord_plane #(
   logic [10:0] operand_row;
   logic signed [15:0] operand_k1;
   logic signed [15:0] operand_k2;
-  logic [1:0] operand_shift;
-  logic operand_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,8 +63,6 @@ module ldc_coord_plane #(
       operand_row <= '0;
       operand_k1 <= '0;
       operand_k2 <= '0;
-      operand_shift <= '0;
-      operand_clear <= 1'b0;
     end else begin
       operand_weight_x <= weight_x;
       operand_rho <= rho;
@@ -81,8 +73,6 @@ module ldc_coord_plane #(
       operand_row <= row;
       operand_k1 <= k1;
       operand_k2 <= k2;
-      operand_shift <= column_shift;
-      operand_clear <= column_clear;
     end
   end
 
@@ -95,7 +85,7 @@ module ldc_coord_plane #(
 
   ldc_clock_gate u_shift_gate (
     .clk(clk),
-    .enable(operand_shift != 2'd0),
+    .enable(column_shift),
     .scan_en(scan_en),
     .gated_clk(shift_clk)
   );
@@ -140,54 +130,6 @@ module ldc_coord_plane #(
     end
   end
 
-  // column store
-  // The grid reader runs ahead of the walk, so each interpolated column waits here until the
-  // pixel that brings it into use takes it: one column at a cell advance, two at a row start.
-  localparam int POINTER_BITS = $clog2(COLUMN_DEPTH);
-
-  logic [POINTER_BITS-1:0] store_write;
-  logic [POINTER_BITS-1:0] store_read;
-  logic [POINTER_BITS-1:0] store_next;
-  logic signed [24:0] store_value [COLUMN_DEPTH][FIELDS];
-
-  assign store_next = store_read + POINTER_BITS'(1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_write <= '0;
-      store_read <= '0;
-    end else if (operand_clear) begin
-      store_write <= '0;
-      store_read <= '0;
-    end else begin
-      store_write <= store_write + POINTER_BITS'(column_push);
-      store_read <= store_read + POINTER_BITS'(operand_shift);
-    end
-  end
-
-  for (genvar entry = 0; entry < COLUMN_DEPTH; entry++) begin : g_store
-    logic store_clk;
-
-    ldc_clock_gate u_store_gate (
-      .clk(clk),
-      .enable(column_push && store_write == POINTER_BITS'(entry)),
-      .scan_en(scan_en),
-      .gated_clk(store_clk)
-    );
-
-    always_ff @(posedge store_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int field = 0; field < FIELDS; field++) begin
-          store_value[entry][field] <= '0;
-        end
-      end else begin
-        for (int field = 0; field < FIELDS; field++) begin
-          store_value[entry][field] <= column_value[field];
-        end
-      end
-    end
-  end
-
   // left and right columns of the cell
   always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,17 +138,11 @@ module ldc_coord_plane #(
         right_value[field] <= '0;
         step_value[field] <= '0;
       end
-    end else if (operand_shift[1]) begin
-      for (int field = 0; field < FIELDS; field++) begin
-        left_value[field] <= store_value[store_read][field];
-        right_value[field] <= store_value[store_next][field];
-        step_value[field] <= 26'(store_value[store_next][field]) - 26'(store_value[store_read][field]);
-      end
     end else begin
       for (int field = 0; field < FIELDS; field++) begin
         left_value[field] <= right_value[field];
-        right_value[field] <= store_value[store_read][field];
-        step_value[field] <= 26'(store_value[store_read][field]) - 26'(right_value[field]);
+        right_value[field] <= column_value[field];
+        step_value[field] <= 26'(column_value[field]) - 26'(right_value[field]);
       end
     end
   end

@@ -51,8 +51,19 @@ MUTATIONS = {
         ("ldc_sync.sv", "\n  assign q = stage3;",
          "\n  always_ff @(posedge clk) begin\n    stage3 <= stage2;\n  end\n\n  assign q = stage3;"),
     ],
+    # start_early without reset
+    "17": [
+        ("ldc_cache_ctrl.sv", "\n      start_early <= 12'd6;\n", "\n"),
+        ("ldc_cache_ctrl.sv", "\n        start_early <= start_early + 12'd1;\n", "\n"),
+        ("ldc_cache_ctrl.sv", "\n          start_early <= 12'd6;\n", "\n"),
+        ("ldc_cache_ctrl.sv", "\n  // stall register, one copy per plane",
+         "\n  always_ff @(posedge clk) begin\n    if (state == OUT_SIZE) begin\n"
+         "      start_early <= 12'd6;\n    end else if (row_start) begin\n"
+         "      start_early <= start_early + 12'd1;\n    end\n  end\n\n"
+         "  // stall register, one copy per plane"),
+    ],
     # head_bank[2] stuck at 0 in the match for bank 2
-    "25": [
+    "26": [
         ("ldc_gather.sv", "write[j] = write_any & (head_bank == 3'(j));",
          "write[j] = write_any & (((j == 2) ? {1'b0, head_bank[1:0]} : head_bank) == 3'(j));"),
     ],
@@ -70,7 +81,7 @@ MUTATIONS["3-k2"] = MUTATIONS["3"] + [
     ("ldc_coord_plane.sv", "\n  ldc_clock_gate u_top_gate (",
      "\n  always_ff @(posedge clk) begin\n    operand_k2 <= k2;\n  end\n\n  ldc_clock_gate u_top_gate ("),
 ]
-MUTATIONS["25-bank4"] = [
+MUTATIONS["26-bank4"] = [
     ("ldc_gather.sv", "write[j] = write_any & (head_bank == 3'(j));",
      "write[j] = write_any & (((j == 4) ? {1'b0, head_bank[1:0]} : head_bank) == 3'(j));"),
 ]
@@ -86,31 +97,33 @@ PROOFS = {
     "5": ("ldc_filter", {"TAPS": 4}, "5", None, None, []),
     "5-bit20": ("ldc_filter", {"TAPS": 4}, "5-bit20", None, None, []),
     "14": ("ldc_regs", {}, "14", None, None, []),
-    "25": ("ldc_gather", {"PLANE": 0, "TAPS": 4}, "25", BANK_IN_RANGE, None, None),
-    "25-writer": ("ldc_writer", {"PLANE": 0}, None, SLOT_IN_RANGE, BANK_IN_RANGE, None),
-    "25-axis-in": ("ldc_axis_in", {}, None, None, SLOT_IN_RANGE, None),
+    "17": ("ldc_cache_ctrl", {}, "17", None, None, []),
+    "26": ("ldc_gather", {"PLANE": 0, "TAPS": 4}, "26", BANK_IN_RANGE, None, None),
+    "26-writer": ("ldc_writer", {"PLANE": 0}, None, SLOT_IN_RANGE, BANK_IN_RANGE, None),
+    "26-axis-in": ("ldc_axis_in", {}, None, None, SLOT_IN_RANGE, None),
     "99": ("ldc_gather", {"PLANE": 1, "TAPS": 4}, "99", None, None, ["decode_column"]),
     "3-k2": ("ldc_coord_plane", {}, "3-k2", None, None, []),
-    "25-bank4": ("ldc_gather", {"PLANE": 0, "TAPS": 4}, "25-bank4", BANK_IN_RANGE, None, None),
-    "25-writer-open": ("ldc_writer", {"PLANE": 0}, None, None, BANK_IN_RANGE, None),
+    "26-bank4": ("ldc_gather", {"PLANE": 0, "TAPS": 4}, "26-bank4", BANK_IN_RANGE, None, None),
+    "26-writer-open": ("ldc_writer", {"PLANE": 0}, None, None, BANK_IN_RANGE, None),
     "99-active": ("ldc_gather", {"PLANE": 1, "TAPS": 4}, "99-active", None, None, ["decode_active"]),
 }
 
-# the gather proof of 25 assumes the bank range, which the writer keeps if the slot is in range,
+# the gather proof of 26 assumes the bank range, which the writer keeps if the slot is in range,
 # which the input stage keeps
 MUTANTS = {
     "3": ["3"],
     "5": ["5"],
     "14": ["14"],
-    "25": ["25", "25-writer", "25-axis-in"],
+    "17": ["17"],
+    "26": ["26", "26-writer", "26-axis-in"],
     "99": ["99"],
     "5-bit20": ["5-bit20"],
     "3-k2": ["3-k2"],
-    "25-bank4": ["25-bank4"],
-    "25-writer-open": ["25-writer-open"],
+    "26-bank4": ["26-bank4"],
+    "26-writer-open": ["26-writer-open"],
     "99-active": ["99-active"],
 }
-DEFAULT = ["3", "5", "14", "25", "99"]
+DEFAULT = ["3", "5", "14", "17", "26", "99"]
 
 
 def run(command, log, timeout=None, cwd=None):

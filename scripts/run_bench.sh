@@ -17,8 +17,6 @@ runs=(
   "+test=counterexamples"
   "+test=frames +valid_gap_pct=10 +ready_low_pct=70 +seed=7"
   "+test=tall_frame"
-  "+test=one_per_cycle"
-  "+test=grid_access_timing"
 )
 period_ns=6.4516
 

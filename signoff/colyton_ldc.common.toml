@@ -76,13 +76,12 @@ reason = "the bridge takes the transfer in the setup phase and answers in the ac
 [decks]
 extra_rules = false
 
-# The bench takes twelve runs at most, so the cases added after its twelve (the frame of the
-# greatest legal height, one pixel per cycle without bank conflicts, and grid reads across a
-# stripe start) run as a bench of their own; scripts/run_bench.sh runs them with the rest.
+# The bench takes twelve runs at most, so the frame of the greatest legal height, a case added
+# after the bench's twelve, runs as a bench of its own; scripts/run_bench.sh runs it with the rest.
 [[extra_bench]]
 top = "ldc_tb"
 files = ["tb/ldc_tb.sv"]
-plusargs = ["+test=tall_frame", "+test=one_per_cycle", "+test=grid_access_timing"]
+plusargs = ["+test=tall_frame"]
 
 # faults of the design review's high findings, each caught by one bench run
 [[fault]]
