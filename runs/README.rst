@@ -44,6 +44,12 @@ tr_band          b44b72e   tree       +0.37       +0.37       not read   not rea
 tr_settle        30a0585   ECO        +0.100      +0.100      0          +0.053    n/a       n/a  n/a
 signoff-13       b379ba6   sign-off   +0.106      +0.106      0          +0.050    n/a       0    2.253
 rev2-signoff-04  b379ba6   sign-off   +0.102      +0.102      0          +0.056    n/a       0    2.255
+synth-02         6c09b44   synthesis  n/a         n/a         n/a        n/a       n/a       n/a  1.738
+signoff-14       4b7fd21   ECO        -1.505      -1.505      -350.8     not read  n/a       0    2.362
+rev2-signoff-05  4b7fd21   routed     not read    not read    not read   not read  1733      n/a  n/a
+signoff-15       097402f   routed     not read    not read    not read   not read  2593      n/a  n/a
+rev2-signoff-06  097402f   routed     not read    not read    not read   not read  7616      n/a  n/a
+tr_walk          4b7fd21   placement  n/a         n/a         n/a        n/a       n/a       n/a  n/a
 ===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
@@ -81,7 +87,15 @@ the base layout of commit b44b72e, with the ECO's own slacks on the old wires;
 sign-off's clocks check alone passed on it (record signoff-13). Runs
 signoff-13 and rev2-signoff-04 are the whole runs of both revisions from one
 commit and one fresh clone; each ends SIGNOFF OPEN with only the mutants row
-open. Routed slacks are the layout tool's after
+open. Run synth-02 is the synthesis of the row start rule's 12-bit assertion,
+byte-identical to the release's netlist. Runs signoff-14 and signoff-15 and
+their second revisions took the RTL of one pixel per cycle (commit 78bac06) to
+layout with the column stores in the coordinate channel and in the west column,
+and trial tr_walk with the cell walk moved west; all were stopped and the RTL
+was reverted (record signoff-14). The slack of signoff-14 is that of its first
+ECO round on sign-off's extraction, and its area the routed cells before that
+round. The three runs marked routed were stopped in detailed routing before it
+converged. Routed slacks are the layout tool's after
 its ECO; sign-off reads them worse (run signoff-01). From place-03 on, the
 overflow column gives the gcell edges left short by global routing. The
 overflow of place-01 is the share of the die above routing capacity in a

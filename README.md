@@ -10,15 +10,19 @@ APB3. It is delivered in two revisions from one frozen netlist: the base outline
 of 3173.76 x 1984.50 um, and a second outline of 3173.76 x 1863.54 um that gives
 the south strip to a neighbour and keeps every pin in place.
 
-Neither revision is signed off, and each is one row short of it. Both whole
-runs are from commit b379ba6, made from a fresh clone with an empty build
+Neither revision is signed off. In sign-off each is one row short of it, and
+the target of one pixel per cycle without bank conflicts is missed (open items
+below). Both whole runs are from commit b379ba6, made from a fresh clone with an empty build
 folder: run signoff-13 (base outline) and run rev2-signoff-04 (second
 revision) each end SIGNOFF OPEN, with every check passing but the mutants
 check, which stays open with a 'tool:' row (23 of 30 mutants caught, bar 26;
 the six undecided survivors are proved by the project's own check). DRC, LVS,
 IR drop, setup and hold at every corner, the clock check with its port-register
 window, the die-area goal and, in the second revision, the frozen ports and
-pin order all pass. The project's own checks pass on both final layouts.
+pin order all pass. The project's own checks pass on both final layouts. The
+RTL at the head of the project differs from b379ba6 only in an assertion, and
+its synthesized netlist is byte-identical (run record synth-02), so these runs
+and figures hold for it.
 
 | base outline, run signoff-13 | second revision, run rev2-signoff-04 |
 |---|---|
@@ -61,11 +65,14 @@ another run.
 
 ## RTL freeze
 
-The RTL was frozen at commit c867ad8. One change followed, with its reason in
-the commit (f613b7f): the APB read data now leaves a register of the APB clock
-domain, so that its output budget is timed and its crossing is verified
-(design review, finding 16). Later RTL changes need a reason from a report, a
-review or a failing test, given in the commit.
+The RTL was frozen at commit c867ad8. Two changes followed, each with its
+reason in the commit. In f613b7f the APB read data leaves a register of the APB
+clock domain, so that its output budget is timed and its crossing is verified
+(design review, finding 16). In 6c09b44 the row start rule's assertion compares
+at 12 bits, since it fired on legal frames of 2043 to 2045 rows; the change is
+confined to the assertion, and the synthesized netlist is byte-identical to the
+release's (run record synth-02). Later RTL changes need a reason from a report,
+a review or a failing test, given in the commit.
 
 The outline was fixed at RTL freeze from the growth of the final cells over the
 synthesized area (1.731 mm2): 1.291 in run signoff-08 and 1.302 in run
@@ -79,7 +86,9 @@ register grew the synthesized area by 0.4% (run signoff-11).
 
 Closed: the specification, interface and review tables (doc/), the bit-exact
 reference model, the RTL at full size with TAPS = 4, the self-checking
-testbench (twelve runs, passing in Verilator and in the four-state simulator),
+testbench (thirteen runs, the sign-off's twelve and the frame of the greatest
+legal height as its extra bench, passing in Verilator and in the four-state
+simulator),
 planted faults for each high finding of function, which the named bench runs
 catch (sign-off's faults check, 4 of 4), equivalence of the synthesized and
 routed netlists to the RTL, the rtl check with every register paired by name
@@ -107,9 +116,13 @@ Open:
   coordinate generator issues no coordinate while it reads the grid SRAMs for
   the four points of a cell at each row start and two at each cell advance,
   and its FIFO cannot make up these cycles because it too makes at most one
-  coordinate a cycle. The mend, reading the grid columns ahead of the walk,
-  changes the synthesized netlist and needs both revisions laid out again; the
-  row `throughput.conflict_free` in `signoff/pending` holds the figure;
+  coordinate a cycle. A mend (commit 78bac06: a grid reader ahead of the walk
+  into column stores, a coordinate FIFO of 10 entries, and a row loop that adds
+  no cycle) gave one pixel per cycle in steady rows on the bench, but three
+  layouts of it in the frozen outline did not close, since the second
+  revision's coordinate channel has no room for the stores (runs signoff-14 and
+  signoff-15, trial tr_walk), so it was reverted. The row
+  `throughput.conflict_free` in `signoff/pending` holds the figures;
 - mutants: 23 of 30 caught (bar 26) in both runs. Six survivors change no
   output, proved by `make own-mutants` where the check's own proof stays
   undecided under a fixed CPU limit that its patience does not raise, hence a
@@ -174,7 +187,7 @@ flow script needs `make pnr-clean` first. `LDC_REVISION=2` does the same for
 the second revision in `build/pnr_rev2` with `signoff/colyton_ldc_rev2.toml`
 and its views in `build/views_rev2`; its frozen check and pin check need the
 base outline built first. The views are listed in the integration notes in
-doc/. Other targets: `make bench` (the twelve runs in Verilator), `make
+doc/. Other targets: `make bench` (the thirteen runs in Verilator), `make
 bench-4state`, `make model`, `make synth`, `make eqcheck`, `make place`, `make
 early`, `make pnr-finish`, `make pnr-check`, `make detours` (long nets routed
 far beyond their pins' span) and `make overview-image` (the pictures above).
