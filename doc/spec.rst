@@ -225,10 +225,14 @@ Input row ``n`` may be written only when row ``n - 12`` has been released. In a
 steady stripe the cache therefore holds rows ``y - 4`` to ``y + 7``, and input
 and output each advance one row at a time. Every word is in its bank within 11
 cycles of the acceptance of its last pixel (six cycles of waiting in the write
-buffer, the pixel and word registers, and the second word at a row's end). The
-first output row that reads an input row starts at least ``w + 2`` cycles after
-that row has arrived, and every stripe is at least 16 columns wide, so the rows
-that an output row reads are complete in the cache when it starts.
+buffer, the pixel and word registers, and the second word at a row's end). In
+an open stripe the first output row that reads an input row starts at least
+``w + 2`` cycles after that row has arrived, and every stripe is at least 16
+columns wide, so the rows that an output row reads are complete in the cache
+when it starts. At a stripe's end the output rows that read its last row start
+as soon as the stripe is closed, so they can read that row's last words while
+these are still on their way to the banks. The gather model covers this case
+(section Models).
 
 A row's taps are mapped once input row ``y + 6`` has arrived or the stripe is
 closed, because the clamp at ``R - 1`` is final only then. The window issues
