@@ -1,5 +1,5 @@
-Runs signoff-14 and signoff-15 of both revisions, trial tr_walk: one pixel per cycle in the frozen outline, not adopted
-======================================================================================================================
+Runs signoff-14 and signoff-15 of both revisions, trials tr_walk, tr_cut and tr_walk_cut: one pixel per cycle in the frozen outline, not adopted
+================================================================================================================================================
 
 The requirement of one pixel per cycle without bank conflicts is missed: a
 steady stripe row of ``w`` pixels takes ``w + 4 + 2a`` cycles for ``a`` cell
@@ -86,9 +86,36 @@ base                   68.8%          61.8%          66.1%
 second revision        94.0%          86.7%          92.7%
 =====================  =============  =============  =============
 
+The second revision takes its whole cut of height from the coordinate channel
+(flow settings), which leaves the channel no room for the stores. Two trials,
+built through detailed routing after the mend was reverted, shared that cut
+with the slice channels (weights 434028, 289900, 285155 and 282213 instead of
+397445, 302294, 297346 and 294278, so the slice channels lose 4% of their
+height). Trial tr_cut keeps the zones of 4b7fd21, and trial tr_walk_cut also
+moves the cell walk west. Their figures are the layout tool's own, before any
+ECO.
+
+=====================================  ==============  ==============  ==============
+figure                                 tr_cut, rev. 2  tr_walk_cut,    tr_walk_cut,
+                                                       base            rev. 2
+=====================================  ==============  ==============  ==============
+coordinate channel density, placed     89.4%           66.1%           85.7%
+slice channel density, placed          60.9 to 61.9%   58.7 to 59.6%   60.8 to 62.0%
+global route overflow, tracks          5,207           4,560           8,237
+detailed route violations              0               0               0
+worst setup slack after routing        -0.22 ns        +0.16 ns        -0.02 ns
+cells of the free core after routing   64.1%           58.2%           64.4%
+=====================================  ==============  ==============  ==============
+
+With the cut shared and the walk in the west column both revisions route, and
+their slacks before the ECO are near the release's (+0.24 ns in the base). But
+the base's cells then fill 58.2% of the free core after routing, against the
+58% of the base outline, before the ECO adds its buffers (0.2 points in run
+signoff-13). The outline was fixed at RTL freeze, and the die is at its area
+goal (6.298 of at most 6.3 mm2), so the mend does not fit the base outline's
+utilization without a smaller store, which brings back slower rows in narrow
+stripes (``model/reader_model.py`` of 78bac06, 3 entries).
+
 The mend was reverted (commit d496728), and the miss stays listed in
-``signoff/pending`` (``throughput.conflict_free``). The second revision takes
-its whole cut of height from the coordinate channel (flow settings), which
-leaves the channel no room for the stores. Sharing the cut with the slice
-channels, which in an earlier trial left 859 gcell edges short, was not tried.
-The figures of the release, runs signoff-13 and rev2-signoff-04, stand.
+``signoff/pending`` (``throughput.conflict_free``). The figures of the release,
+runs signoff-13 and rev2-signoff-04, stand.

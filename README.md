@@ -121,8 +121,11 @@ Open:
   no cycle) gave one pixel per cycle in steady rows on the bench, but three
   layouts of it in the frozen outline did not close, since the second
   revision's coordinate channel has no room for the stores (runs signoff-14 and
-  signoff-15, trial tr_walk), so it was reverted. The row
-  `throughput.conflict_free` in `signoff/pending` holds the figures;
+  signoff-15, trial tr_walk), so it was reverted. Sharing the second
+  revision's cut of height with the slice channels and moving the cell walk
+  west lets both revisions route, but the base's cells then fill 58.2% of the
+  free core after routing, above its 58% (trials tr_cut and tr_walk_cut). The
+  row `throughput.conflict_free` in `signoff/pending` holds the figures;
 - mutants: 23 of 30 caught (bar 26) in both runs. Six survivors change no
   output, proved by `make own-mutants` where the check's own proof stays
   undecided under a fixed CPU limit that its patience does not raise, hence a
