@@ -12,17 +12,17 @@ the south strip to a neighbour and keeps every pin in place.
 
 Neither revision is signed off. In sign-off each is one row short of it, and
 the target of one pixel per cycle without bank conflicts is missed (open items
-below). Both whole runs are from commit b379ba6, made from a fresh clone with an empty build
-folder: run signoff-13 (base outline) and run rev2-signoff-04 (second
-revision) each end SIGNOFF OPEN, with every check passing but the mutants
-check, which stays open with a 'tool:' row (23 of 30 mutants caught, bar 26;
-the six undecided survivors are proved by the project's own check). DRC, LVS,
-IR drop, setup and hold at every corner, the clock check with its port-register
-window, the die-area goal and, in the second revision, the frozen ports and
-pin order all pass. The project's own checks pass on both final layouts. The
-RTL at the head of the project differs from b379ba6 only in an assertion, and
-its synthesized netlist is byte-identical (run record synth-02), so these runs
-and figures hold for it.
+below). Both whole runs are from commit b379ba6, made from a fresh clone with
+an empty build folder: run signoff-13 (base outline) and run rev2-signoff-04
+(second revision) each end SIGNOFF OPEN, with every check passing but the
+mutants check, which stays open with a 'tool:' row (23 of 30 mutants caught,
+bar 26; the six undecided survivors are proved by the project's own check).
+DRC, LVS, IR drop, setup and hold at every corner, the clock check with its
+port-register window, the die-area goal and, in the second revision, the frozen
+ports and pin order all pass. The project's own checks pass on both final
+layouts. The RTL at the head of the project differs from b379ba6 only in an
+assertion, and its synthesized netlist is byte-identical (run record synth-02),
+so these runs and figures hold for it.
 
 | base outline, run signoff-13 | second revision, run rev2-signoff-04 |
 |---|---|
