@@ -51,7 +51,7 @@ signoff-15       097402f   routed     not read    not read    not read   not rea
 rev2-signoff-06  097402f   routed     not read    not read    not read   not read  7616      n/a  n/a
 tr_walk          4b7fd21   placement  n/a         n/a         n/a        n/a       n/a       n/a  n/a
 tr_cut           4b7fd21   routed     -0.22       -0.22       not read   not read  2090      0    n/a
-tr_walk_cut      4b7fd21   routed     +0.16       +0.16       not read   not read  1877      0    2.277
+tr_walk_cut      4b7fd21   sign-off   +0.027      +0.027      0          +0.041    1877      0    2.294
 ===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
@@ -96,9 +96,11 @@ layout with the column stores in the coordinate channel and in the west column,
 and trial tr_walk with the cell walk moved west; all were stopped and the RTL
 was reverted (record signoff-14). Trial tr_cut is the second revision
 with its cut of height shared with the slice channels, and trial tr_walk_cut
-moves the walk west as well; its row is the base, its second revision is in the
-record. Their slacks are the layout tool's own after routing, before any ECO,
-and the base's area is its routed cells, 58.2% of the free core. The slack of signoff-14 is that of its first
+moves the walk west as well; its row is the base, taken through the ECO and a
+whole sign-off in its own clone, and its second revision, whose ECO ended at
+-0.176 ns, is in the record. The slack of tr_cut is the layout tool's own after
+routing, before any ECO; the base's final cells of tr_walk_cut fill 58.6% of
+the free core. The slack of signoff-14 is that of its first
 ECO round on sign-off's extraction, and its area the routed cells before that
 round. The three runs marked routed were stopped in detailed routing before it
 converged. Routed slacks are the layout tool's after

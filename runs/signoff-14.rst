@@ -108,13 +108,51 @@ cells of the free core after routing   64.1%           58.2%           64.4%
 =====================================  ==============  ==============  ==============
 
 With the cut shared and the walk in the west column both revisions route, and
-their slacks before the ECO are near the release's (+0.24 ns in the base). But
-the base's cells then fill 58.2% of the free core after routing, against the
-58% of the base outline, before the ECO adds its buffers (0.2 points in run
-signoff-13). The outline was fixed at RTL freeze, and the die is at its area
-goal (6.298 of at most 6.3 mm2), so the mend does not fit the base outline's
-utilization without a smaller store, which brings back slower rows in narrow
-stripes (``model/reader_model.py`` of 78bac06, 3 entries).
+their slacks before the ECO are near the release's (+0.24 ns in the base).
+Trial tr_walk_cut was then taken through the three ECO rounds in both
+revisions and through a whole sign-off of the base outline, in its own clone
+and not from a commit of the project (the two flow settings above on 4b7fd21).
+
+==========================================  ===================  ===================
+figure                                      base                 second revision
+==========================================  ===================  ===================
+ECO rounds on sign-off's extraction         +0.106 and +0.040    -0.151, -0.175 and
+                                            ns after rounds 1    -0.176 ns after
+                                            and 2                each round
+sign-off                                    every check passes   not run
+                                            but mutants (open,
+                                            24 of 30) and the
+                                            record of the
+                                            release's figures
+setup slack, functional, slow corner        +0.027 ns            -0.176 ns (ECO)
+hold slack, functional, fast corner         +0.041 ns            not read
+port-register window, clock slew            0.295 ns, 126.0 ps   not read
+static IR drop                              0.088%               not read
+final cells                                 2.294 mm2, 58.6% of  not reached
+                                            the free core
+==========================================  ===================  ===================
+
+Lines of the base's sign-off report (trial tr_walk_cut):
+
+::
+
+   PASS  slack        39 of 39 items passed, 663 s
+   PASS  clocks       16 of 16 items passed, 974 s
+   PASS  equiv        6 of 6 items passed, 316 s
+   OPEN  mutants      1 of 2 items passed, 1448 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 2 set aside)
+   PASS  drc          3 of 3 items passed, 2119 s
+   FAIL  record       14 of 17 items passed, 0 s
+           fail bench_conflict_free_throughput: 0.9941, recorded as 0.9701 (within 0.0194)
+
+The second revision's last misses are on the filters' ``row_value`` and
+``vertical_product`` paths (140 endpoints, TNS -7.7 ns), which the ECO's
+further steps did not gain. The base signs off, but its final cells fill 58.6%
+of the free core against the base outline's 58%. The outline was fixed at RTL
+freeze, and the die is at its area goal (6.298 of at most 6.3 mm2), so the mend
+does not fit the base outline's utilization without a smaller store, which
+brings back slower rows in narrow stripes (``model/reader_model.py`` of
+78bac06, 3 entries).
 
 The mend was reverted (commit d496728), and the miss stays listed in
 ``signoff/pending`` (``throughput.conflict_free``). The figures of the release,

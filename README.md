@@ -123,9 +123,11 @@ Open:
   revision's coordinate channel has no room for the stores (runs signoff-14 and
   signoff-15, trial tr_walk), so it was reverted. Sharing the second
   revision's cut of height with the slice channels and moving the cell walk
-  west lets both revisions route, but the base's cells then fill 58.2% of the
-  free core after routing, above its 58% (trials tr_cut and tr_walk_cut). The
-  row `throughput.conflict_free` in `signoff/pending` holds the figures;
+  west lets both revisions route (trials tr_cut and tr_walk_cut): the base then
+  signs off in a whole run (setup +0.027 ns, hold +0.041 ns), but its final
+  cells fill 58.6% of the free core, above its 58%, and the second revision's
+  ECO ends at -0.176 ns. The row `throughput.conflict_free` in
+  `signoff/pending` holds the figures;
 - mutants: 23 of 30 caught (bar 26) in both runs. Six survivors change no
   output, proved by `make own-mutants` where the check's own proof stays
   undecided under a fixed CPU limit that its patience does not raise, hence a
