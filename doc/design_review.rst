@@ -392,8 +392,8 @@ them that changed the RTL.
        faults check applies to a copy of the project (findings 2, 4, 5 and
        11). Two named runs did not catch their fault, and finding 11's fault
        was caught by no run until a case was added to ``counterexamples``.
-     - sign-off's faults check, 4 of 4 caught, in the test command and the
-       whole runs
+     - sign-off's faults check, each of the four caught, in the test command
+       and the whole runs
    * - 31
      - Hold at the fast corner read +0.005 ns and the port-register window
        0.476 ns of 0.5 in run signoff-10. The ECO repaired hold only where an

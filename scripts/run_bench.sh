@@ -17,6 +17,7 @@ runs=(
   "+test=counterexamples"
   "+test=frames +valid_gap_pct=10 +ready_low_pct=70 +seed=7"
   "+test=tall_frame"
+  "+test=identity +verilator+rand+reset+2 +verilator+seed+1"
 )
 period_ns=6.4516
 

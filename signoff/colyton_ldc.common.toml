@@ -76,14 +76,19 @@ reason = "the bridge takes the transfer in the setup phase and answers in the ac
 [decks]
 extra_rules = false
 
-# The bench takes twelve runs at most, so the frame of the greatest legal height, a case added
-# after the bench's twelve, runs as a bench of its own; scripts/run_bench.sh runs it with the rest.
+# The bench takes twelve runs at most, so runs added after the bench's twelve run as a bench of
+# their own; scripts/run_bench.sh runs them with the rest. The first is the frame of the greatest
+# legal height. The second is the identity case from a random start: every variable that no
+# initial value sets starts random (Verilator's random reset, seed 1), so a register that the
+# resets leave alone is seen at the ports, as it would be after power-up. The other runs start
+# from zeros.
 [[extra_bench]]
 top = "ldc_tb"
 files = ["tb/ldc_tb.sv"]
-plusargs = ["+test=tall_frame"]
+plusargs = ["+test=tall_frame", "+test=identity +verilator+rand+reset+2 +verilator+seed+1"]
 
-# faults of the design review's high findings, each caught by one bench run
+# faults of the design review's high findings, each caught by one bench run, and a register that
+# the reset leaves at its power-up value
 [[fault]]
 name = "output_fifo_ten"
 patch = "tests/faults/output_fifo_ten.patch"
@@ -103,3 +108,11 @@ fails = "bench:run/test=crossing"
 name = "cache_control_input_entry"
 patch = "tests/faults/cache_control_input_entry.patch"
 fails = "bench:run/test=counterexamples"
+
+# The run from a random start is an extra bench run, which the bench check does not take, so the
+# bench script's run of it stands as the test here.
+[[fault]]
+name = "write_buffer_count_without_reset"
+patch = "tests/faults/write_buffer_count_without_reset.patch"
+command = "bash scripts/run_bench.sh --run verilator+rand -j 1"
+says = "BENCH FAIL"

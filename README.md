@@ -60,7 +60,7 @@ another run.
 | static IR drop | at most 3% per rail | 0.081% (base, 134.4 mW) and 0.055% (second revision, 131.6 mW) | signoff-13; rev2-signoff-04 |
 | coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | signoff-13 |
 | mutants | 26 of 30, 14 of 20 in control | 23 of 30 (open, 'tool:' row), 18 of 20; the six undecided survivors proved by own-mutants | signoff-13; rev2-signoff-04 |
-| planted faults | each caught by its bench run | 4 of 4 | signoff-13; rev2-signoff-04 |
+| planted faults | each caught by its bench run | 4 of 4; 5 of 5 with the write buffer's count left without reset | signoff-13; rev2-signoff-04; test-01 |
 | hand-off views | against the port budgets and the layout's pins | own-views passes: least margin 0.495 ns (base), 0.537 ns (second revision) | signoff-13; rev2-signoff-04 |
 
 ## RTL freeze
@@ -86,11 +86,13 @@ register grew the synthesized area by 0.4% (run signoff-11).
 
 Closed: the specification, interface and review tables (doc/), the bit-exact
 reference model, the RTL at full size with TAPS = 4, the self-checking
-testbench (thirteen runs, the sign-off's twelve and the frame of the greatest
-legal height as its extra bench, passing in Verilator and in the four-state
-simulator),
+testbench (fourteen runs: the sign-off's twelve and, as its extra bench, the
+frame of the greatest legal height and the identity case from a random start,
+passing in Verilator and in the four-state simulator),
 planted faults for each high finding of function, which the named bench runs
-catch (sign-off's faults check, 4 of 4), equivalence of the synthesized and
+catch, and one for the write buffer's count left without reset, which the run
+from a random start catches (sign-off's faults check, 5 of 5 in run test-01),
+equivalence of the synthesized and
 routed netlists to the RTL, the rtl check with every register paired by name
 and none declared retimed, the Murphi models (`make model`), the constraints of
 both modes, the floorplan on the outline of the RTL freeze, pins, power grid
@@ -132,7 +134,8 @@ Open:
   output, proved by `make own-mutants` where the check's own proof stays
   undecided under a fixed CPU limit that its patience does not raise, hence a
   'tool:' row in `signoff/pending`. Survivors 18, 31 and 91 change only SRAM
-  pins, which the bench may not reach;
+  pins, which the bench may not reach. The rows name the check's item `all`
+  alone, so a bench run that fails with no mutant on still fails the check;
 - neither revision is signed off, since only SIGNOFF PASS is; release 1.0
   (below) carries the open mutants row;
 - the base tree spreads its core registers' clock arrival over 1.24 ns at the
@@ -192,7 +195,7 @@ flow script needs `make pnr-clean` first. `LDC_REVISION=2` does the same for
 the second revision in `build/pnr_rev2` with `signoff/colyton_ldc_rev2.toml`
 and its views in `build/views_rev2`; its frozen check and pin check need the
 base outline built first. The views are listed in the integration notes in
-doc/. Other targets: `make bench` (the thirteen runs in Verilator), `make
+doc/. Other targets: `make bench` (the fourteen runs in Verilator), `make
 bench-4state`, `make model`, `make synth`, `make eqcheck`, `make place`, `make
 early`, `make pnr-finish`, `make pnr-check`, `make detours` (long nets routed
 far beyond their pins' span) and `make overview-image` (the pictures above).
