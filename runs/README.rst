@@ -52,6 +52,7 @@ rev2-signoff-06  097402f   routed     not read    not read    not read   not rea
 tr_walk          4b7fd21   placement  n/a         n/a         n/a        n/a       n/a       n/a  n/a
 tr_cut           4b7fd21   routed     -0.22       -0.22       not read   not read  2090      0    n/a
 tr_walk_cut      4b7fd21   sign-off   +0.027      +0.027      0          +0.041    1877      0    2.294
+test-01          a05f11b   sources    n/a         n/a         n/a        n/a       n/a       n/a  n/a
 ===============  ========  =========  ==========  ==========  =========  ========  ========  ===  ==========
 
 "est." marks the synthesis tool's own estimate of the layout; "pl." the placed
@@ -108,4 +109,6 @@ its ECO; sign-off reads them worse (run signoff-01). From place-03 on, the
 overflow column gives the gcell edges left short by global routing. The
 overflow of place-01 is the share of the die above routing capacity in a
 global-route probe that writes no database. TAPS and the cell count of each
-setting are in synth-01.
+setting are in synth-01. Run test-01 is the test command with the bench run
+from a random start and the planted fault of the write buffer's count, with
+the same command on a copy that holds the fault (record test-01).

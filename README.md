@@ -181,6 +181,9 @@ The test command, which CI runs with the rest of `.ci/run`:
 
     signoff run signoff/colyton_ldc.toml --only lock,design,bench,coverage,mutants,faults
 
+At commit a05f11b it ends SIGNOFF PARTIAL with only the mutants row open (run
+test-01).
+
 `make signoff` synthesizes, builds the layout to GDS, runs the three ECO rounds
 on sign-off's extraction (`make pnr-eco`), the whole sign-off on the last
 variant, the hand-off views (`make views`, into `build/views`) and then the
